@@ -2,13 +2,18 @@
 // gva_clock_gate.sv: clock gate cell wrapper
 // =============================================================================
 
-module gva_clock_gate
-  import gva_pkg::*;
-(
+module gva_clock_gate (
   input  logic clk,
   input  logic enable,
   input  logic test_enable,
   output logic gated_clk
 );
+
+  sg13g2_slgcp_1 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gated_clk)
+  );
 
 endmodule

@@ -19,4 +19,105 @@ module gva_fifo_ram
   output logic                      bist_fail
 );
 
+  // ---------------------------------------------------------------------------
+  // BIST command at the macro
+  // ---------------------------------------------------------------------------
+
+  bist_command_t stage;
+  bist_command_t issued;
+  bist_command_t returned;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage    <= '0;
+      issued   <= '0;
+      returned <= '0;
+    end else begin
+      stage    <= bist_command;
+      issued   <= stage;
+      returned <= issued;
+    end
+  end
+
+  logic        bist_a_access;
+  logic        bist_b_access;
+  logic [31:0] bist_pattern;
+
+  assign bist_a_access = stage.enable & stage.access & ~stage.port_b;
+  assign bist_b_access = stage.enable & stage.access & stage.port_b;
+  assign bist_pattern  = {32{stage.polarity}};
+
+  // ---------------------------------------------------------------------------
+  // Macro
+  // ---------------------------------------------------------------------------
+
+  logic [31:0] a_macro_data;
+  logic [31:0] b_macro_data;
+
+  RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
+    .A_CLK        (clk),
+    .A_MEN        (a_enable),
+    .A_WEN        (a_write),
+    .A_REN        (a_enable & ~a_write),
+    .A_ADDR       (a_address),
+    .A_DIN        (a_write_data),
+    .A_DLY        (1'b1),
+    .A_DOUT       (a_macro_data),
+    .A_BM         ({32{1'b1}}),
+    .A_BIST_CLK   (clk),
+    .A_BIST_EN    (stage.enable),
+    .A_BIST_MEN   (bist_a_access),
+    .A_BIST_WEN   (bist_a_access & stage.write),
+    .A_BIST_REN   (bist_a_access & ~stage.write),
+    .A_BIST_ADDR  (stage.address),
+    .A_BIST_DIN   (bist_pattern),
+    .A_BIST_BM    ({32{1'b1}}),
+    .B_CLK        (clk),
+    .B_MEN        (b_enable),
+    .B_WEN        (1'b0),
+    .B_REN        (b_enable),
+    .B_ADDR       (b_address),
+    .B_DIN        ({32{1'b0}}),
+    .B_DLY        (1'b1),
+    .B_DOUT       (b_macro_data),
+    .B_BM         ({32{1'b1}}),
+    .B_BIST_CLK   (clk),
+    .B_BIST_EN    (stage.enable),
+    .B_BIST_MEN   (bist_b_access),
+    .B_BIST_WEN   (bist_b_access & stage.write),
+    .B_BIST_REN   (bist_b_access & ~stage.write),
+    .B_BIST_ADDR  (stage.address),
+    .B_BIST_DIN   (bist_pattern),
+    .B_BIST_BM    ({32{1'b1}})
+  );
+
+  // ---------------------------------------------------------------------------
+  // Read registers at the macro
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    a_read_data <= a_macro_data;
+    b_read_data <= b_macro_data;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Compare and sticky fail
+  // ---------------------------------------------------------------------------
+
+  logic [31:0] checked_data;
+  logic        mismatch;
+
+  assign checked_data = returned.port_b ? b_read_data : a_read_data;
+  assign mismatch     = returned.enable & returned.compare & (checked_data != {32{returned.polarity}});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_fail <= 1'b0;
+    end else if (!bist_command.enable && !stage.enable) begin
+      bist_fail <= 1'b0;
+    end else if (mismatch) begin
+      bist_fail <= 1'b1;
+    end
+  end
+
 endmodule

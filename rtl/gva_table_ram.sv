@@ -16,4 +16,83 @@ module gva_table_ram
   output logic                      bist_fail
 );
 
+  // ---------------------------------------------------------------------------
+  // BIST command at the macro
+  // ---------------------------------------------------------------------------
+
+  bist_command_t stage;
+  bist_command_t issued;
+  bist_command_t returned;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage    <= '0;
+      issued   <= '0;
+      returned <= '0;
+    end else begin
+      stage    <= bist_command;
+      issued   <= stage;
+      returned <= issued;
+    end
+  end
+
+  // The table macros have one port and only 256 words, so port B passes and
+  // addresses above 255 are skipped
+  logic bist_access;
+
+  assign bist_access = stage.enable & stage.access & ~stage.port_b & ~stage.address[8];
+
+  // ---------------------------------------------------------------------------
+  // Macro
+  // ---------------------------------------------------------------------------
+
+  logic [63:0] macro_data;
+
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+    .A_CLK        (clk),
+    .A_MEN        (enable),
+    .A_WEN        (write),
+    .A_REN        (enable & ~write),
+    .A_ADDR       (address),
+    .A_DIN        (write_data),
+    .A_DLY        (1'b1),
+    .A_DOUT       (macro_data),
+    .A_BM         ({64{1'b1}}),
+    .A_BIST_CLK   (clk),
+    .A_BIST_EN    (stage.enable),
+    .A_BIST_MEN   (bist_access),
+    .A_BIST_WEN   (bist_access & stage.write),
+    .A_BIST_REN   (bist_access & ~stage.write),
+    .A_BIST_ADDR  (stage.address[7:0]),
+    .A_BIST_DIN   ({64{stage.polarity}}),
+    .A_BIST_BM    ({64{1'b1}})
+  );
+
+  // ---------------------------------------------------------------------------
+  // Read register at the macro
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    read_data <= macro_data;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Compare and sticky fail
+  // ---------------------------------------------------------------------------
+
+  logic mismatch;
+
+  assign mismatch = returned.enable & returned.compare & ~returned.port_b & ~returned.address[8]
+                  & (read_data != {64{returned.polarity}});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_fail <= 1'b0;
+    end else if (!bist_command.enable && !stage.enable) begin
+      bist_fail <= 1'b0;
+    end else if (mismatch) begin
+      bist_fail <= 1'b1;
+    end
+  end
+
 endmodule
