@@ -433,7 +433,7 @@ engine in a grant slot of its own, between two headers.
 
 ``rst_n`` must be held low for at least 64 ns (8 clk cycles). Its assertion
 takes effect at once. After its release the core waits for its synchronizer
-(2 cycles) and then writes zero into every match, context and bitmap word
+(3 cycles) and then writes zero into every match, context and bitmap word
 (256 cycles). Until that sweep has ended READY is 0, every rxN_tready is low,
 pay_tvalid and desc_tvalid are low and the AXI4-Lite slave accepts no access
 (awready, wready and arready are low). An AXI4-Lite access that was accepted
@@ -449,7 +449,9 @@ resets the AXI4-Lite slave alone. The core keeps receiving, sending and
 counting. A table operation that the engine has not yet taken is withdrawn.
 One that the engine has taken is completed, so a MATCH_WRITE or a STREAM_CLEAR
 may or may not have taken effect, but its result is discarded and OP_DONE is
-not set. The first access after the release is served normally.
+not set. The core sees the reset through a synchronizer, so an operation that
+ends within 3 clk cycles of the assertion may still set OP_DONE and keep its
+result. The first access after the release is served normally.
 
 7.3 Both resets
 ---------------

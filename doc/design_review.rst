@@ -1,0 +1,172 @@
+.. =============================================================================
+.. design_review.rst: faults found in the architecture and their fixes
+.. =============================================================================
+
+===========================
+Bearberry-GVA design review
+===========================
+
+The architecture was reviewed before design work by reviewers who had only
+the requirements and the plan, and who reported faults that they could show
+with a concrete case. The changed plan was reviewed again in the same way,
+which gave DR-13 to DR-16. Table 1 gives each fault, its severity, the fix now
+in the Bearberry-GVA design specification, and the test or run that covers
+it. Runs marked as planned are not yet in the testbench.
+
+.. list-table:: Table 1. Review results
+   :header-rows: 1
+   :widths: 6 38 8 34 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - Eight ports at line rate with 1,452-byte payloads offer 7.55 bytes per
+       cycle. A FIFO that is also receiving loses one port A cycle in four and
+       delivered only 7.06 bytes per cycle, so the FIFOs filled after about
+       9,600 cycles and about one frame in 15 was lost.
+     - serious
+     - The packer reads ahead into a ring of 32 words and starts a segment
+       only when its first 16 words stand there, which covers the port A
+       cycles that a receiving FIFO loses. The next segment, from another
+       port, is read while the current one drains, so the packer keeps one
+       beat per cycle.
+     - bench run large
+   * - DR-2
+     - With whole packets served in turn, the last of eight ports whose frames
+       ended together waited 7 x 182 = 1,274 cycles while about 1,200 bytes of
+       its next frame arrived, and 1,452 + 1,200 bytes exceed the 2,048-byte
+       FIFO.
+     - serious
+     - Packets drain in segments of at most 256 bytes, one from each port in
+       turn, each with its own placement. Block events travel with the packet
+       that caused them.
+     - bench run large, with the frame ends of all eight ports in one cycle
+   * - DR-3
+     - A room check made when the frame length was known left at most 1,252
+       free bytes for the second of two back-to-back full-size frames of one
+       camera, so every second frame was dropped although the drain would have
+       made room in time.
+     - serious
+     - Frames are admitted word by word and rolled back only when the FIFO
+       fills before their last byte.
+     - bench run large, with back-to-back full-size frames on each port
+   * - DR-4
+     - A 64-byte frame leaves 18 bytes after the Ethernet, IPv4 and UDP
+       headers and the FCS, too few for the 20-byte extended-ID header. A
+       literal minimum-size workload is all rejects and idles the engine in
+       the power run.
+     - minor
+     - The peak workload uses the smallest well-formed frame, 66 bytes, with 4
+       to 8 bytes of random payload.
+     - bench run workload
+   * - DR-5
+     - The SRAMs keep their contents through a reset. At power-up a context
+       held random bits, so all blocks of a new stream could be stale, and
+       after a reset in mid-traffic a block could complete with placements
+       whose payload was never sent.
+     - serious
+     - After ``rst_n`` the engine writes zero into all words of its eight
+       macros, and no port is ready until that sweep has ended.
+     - bench run (planned): resets
+   * - DR-6
+     - A table read posted before ``rst_axil_n`` was granted after it, and its
+       data was returned as the answer to a new counter read.
+     - serious
+     - On the AXI4-Lite reset the core withdraws an operation that has not
+       been granted and drops the result of one that has.
+     - bench run (planned): resets
+   * - DR-7
+     - mbist_en acted on the macros alone, so the parsers, engine and packer
+       went on working on March data, and functional accesses could meet a
+       BIST_EN edge.
+     - serious
+     - mbist_en holds the datapath in reset, MEN and BIST_MEN are low around
+       each BIST_EN edge, and functional operation resumes only through
+       ``rst_n`` and the sweep.
+     - bench run mbist, entered in mid-traffic and followed by traffic
+   * - DR-8
+     - A camera that restarts at block 1 after block 90,000 had all its
+       packets declared stale, and its stream stopped.
+     - serious
+     - Only block IDs 1 to 16 behind the current one are stale. Any other ID
+       closes the current block with its missing count and opens the new one.
+     - bench run (planned): streams
+   * - DR-9
+     - The unit table summed to 34,300 cells and 10,170 flip-flops, not the
+       stated 31,000 and 8,900, and it left out the clock and scan_en trees
+       that the fanout limit of 8 requires.
+     - serious
+     - The table is corrected, the outline is derived at RTL freeze from the
+       measured area, and HDR_DEPTH is set from the first synthesis count.
+     - synthesis count record
+   * - DR-10
+     - A 150 um FIFO channel left 75,400 um2 for two parsers and two FIFO
+       controls that need about 81,000 um2, and the central column was 87%
+       full.
+     - serious
+     - FIFO channels are 250 um wide, header queues also use the areas north
+       and south of the engine column, and the placed density map sets the
+       final channel widths.
+     - placement density map
+   * - DR-11
+     - The 2P clock-to-output of 6.96 ns with derate, setup and uncertainty
+       leaves 0.48 ns, so the block-wide skew of 0.6 ns gave -0.12 ns. The
+       address hold time of 0.85 ns also needs added delay at each macro
+       input.
+     - serious
+     - Each FIFO macro and its read registers share a leaf driver with at most
+       0.25 ns of local skew, and the hold delay cells at the macro inputs are
+       budgeted.
+     - sign-off timing (setup at the slow corner, hold at all corners) and
+       the skew script
+   * - DR-12
+     - Sizing HDR_DEPTH by cell count alone ignores the stall that the queue
+       must absorb.
+     - minor
+     - The depth is the one nearest 32,000 cells, within 1 to 3, among those
+       at which the workload run loses no frame.
+     - bench run workload at each candidate depth, and the synthesis count
+       record
+   * - DR-13
+     - A queue entry was held until its payload had drained. When eight long
+       packets end together, a 1,452-byte packet waits up to about 1,450
+       cycles for the packer, and the trailer, leader and minimum frames that
+       arrive behind it on the same port were dropped for want of an entry at
+       HDR_DEPTH 1 or 2.
+     - serious
+     - The entry is freed at the engine grant, and the engine writes its
+       decision into the packet's 8-word slot in the payload FIFO, which
+       becomes the packer's command store. A bypass from the engine to an idle
+       packer keeps the header latency within its limit. HDR_DEPTH only
+       covers the wait for a grant, at most 8 requesters of 8 cycles.
+     - bench run (planned): mixed, and bench run latency
+   * - DR-14
+     - A forced window advance closed the block, so one lost packet early in
+       a long block closed it while most of the block was still arriving, and
+       the rest of its packets were discarded.
+     - serious
+     - A forced advance keeps the block open and clears the words that leave
+       the window. The packets that it skipped are counted as missing when the
+       block is closed.
+     - bench run (planned): streams
+   * - DR-15
+     - Cycle 7 examined one bitmap word. When a late packet completed a word
+       while the next word was already full, the window moved by one word and
+       stopped at a full word, and a block whose trailer had arrived never
+       completed.
+     - serious
+     - All four bank words are registered in cycle 6, and cycle 7 advances
+       over all consecutive full words.
+     - bench run (planned): streams
+   * - DR-16
+     - A camera that restarts its block count soon after starting, to an ID 1
+       to 16 below the current block, had its packets taken as stale, and its
+       first blocks after the restart were lost.
+     - serious
+     - STREAM_CLEAR sets the stream's context and bitmap words to zero in one
+       grant slot, and software issues it before each restart of a camera's
+       block count.
+     - bench run (planned): host

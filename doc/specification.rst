@@ -1,0 +1,740 @@
+.. =============================================================================
+.. specification.rst: design specification, floorplan and clocking
+.. =============================================================================
+
+==================================
+Bearberry-GVA design specification
+==================================
+
+1 Design
+========
+
+Bearberry-GVA (module ``gva``) collects the GigE Vision Stream Protocol
+(GVSP) traffic of eight 1000BASE-T MACs for the host DMA of a frame grabber.
+It is one flat block in IHP SG13G2 with 16 SRAM macros and a planned 32,000
+standard cells, clocked at 125 MHz and signed off at one level. Its ports,
+registers and ordering rules are given in the Bearberry-GVA interface
+specification. This document describes how the block meets them.
+
+A received frame passes through the block in the following steps.
+
+1. The parser of its MAC port checks the Ethernet, IPv4 and UDP headers,
+   extracts the extended-ID GVSP header and writes the frame into the port's
+   payload FIFO while it arrives, as an 8-word slot followed by the payload.
+   At the last byte the parser commits the frame and pushes the parsed header
+   into the port's header queue, or rolls the frame back.
+2. The arbiter grants one queue head or one host table operation at most once
+   in 8 cycles. The grant frees the queue entry.
+3. The context engine matches the header to one of 256 streams, reads and
+   updates the stream's context and window bitmap, and decides whether the
+   packet is accepted and whether it closes or completes a block. The decision
+   is written into words 0 to 3 of the packet's slot and is offered to the
+   packer at the same time.
+4. The packer takes the packets of each port in arrival order and the ports in
+   turn, one segment of at most 256 bytes at a time. A segment leaves as a
+   placement descriptor on desc_* and its payload on pay_*.
+5. The packer frees the FIFO words of each segment once it has read them.
+
+The payload FIFO is therefore also the packer's command store, and a header
+needs its queue entry only until its grant. Configuration, table operations
+and counters are reached through an AXI4-Lite slave in the ``clk_axil``
+domain, and a March C- controller tests all 16 macros while mbist_en is high.
+
+2 Units
+=======
+
+Table 1 lists the units, one module per file, with the size of one instance.
+The sizes are estimates made from the register content of each unit, and
+they will be replaced by the first synthesis count. Cells include flip-flops.
+
+.. table:: Table 1. Units
+
+   ================ ===== ======================================================= ====== =====
+   Module           Count Function                                                Cells  Flops
+   ================ ===== ======================================================= ====== =====
+   gva_rx_parser    8     header checks, GVSP extraction, word packing, commit    1,100  260
+   gva_payload_fifo 8     pointers, port A priority, slot writes, read requests   550    240
+                          and the read register in the central column
+   gva_fifo_ram     8     2P macro, read registers, BIST compare stage            180    90
+   gva_header_queue 8     HDR_DEPTH entries of 176 bits (HDR_DEPTH = 2)           550    355
+   gva_arbiter      1     round robin over 8 queue heads and the host             1,200  30
+   gva_engine       1     match, context and bitmap stages, sweep, host           5,500  1,250
+                          operations, events
+   gva_table_ram    8     1P macro, read register, BIST compare stage             200    90
+   gva_packer       1     segment scheduler, read-ahead, bypass, 64-bit packing   4,000  1,500
+   gva_desc_out     1     descriptor FIFO of 16 beats and skid buffer             1,700  1,170
+   gva_axil_slave   1     AXI4-Lite protocol in clk_axil                          500    150
+   gva_regs         1     configuration, table operations, read answers           1,200  220
+   gva_counters     1     40 counters of 32 bits and their registered read mux    4,800  1,550
+   gva_mbist        1     March C- controller                                     300    40
+   gva_clock_gate   150   sg13g2_slgcp_1 with test enable                         1      0
+   gva_reset_sync   3     reset synchronizer with test bypass and BIST hold       4      3
+   gva_sync_bit     2     two-stage synchronizer                                  2      2
+   ================ ===== ======================================================= ====== =====
+
+The block totals about 40,000 cells and 14,200 flip-flops at HDR_DEPTH = 2,
+and about 37,200 cells and 12,800 flip-flops at HDR_DEPTH = 1. Layout adds
+about 2,000 drivers in each of the clock and scan_en trees and 1,300 to 2,000
+hold delay cells at the SRAM inputs (section 11). This is above the planned
+32,000 cells. HDR_DEPTH is set from the first synthesis count to the depth
+nearest 32,000 cells among those at which the workload run loses no frame,
+and where the count still differs from 32,000 the planned size is corrected
+here rather than padding or cutting the design. Section 7.3 shows that one
+entry already covers the wait for a grant.
+
+3 Receive path and payload FIFO
+===============================
+
+3.1 Frame layout
+----------------
+
+An admitted frame takes a slot of 8 words in the FIFO of its port, followed by
+its payload rounded up to whole words. Addresses wrap modulo 512. Table 2
+gives the slot words. The engine's words use the layout of
+``gva_pkg::result_words``, and the payload starts with its first byte in bits
+7:0 of the first payload word.
+
+.. table:: Table 2. Slot words of one frame
+
+   ==== ========== ========================================================
+   Word Written by Content
+   ==== ========== ========================================================
+   0    engine     31 accept, 30 complete, 29 close, 28 zero,
+                   27:8 received count, 7:0 stream
+   1    engine     missing count of the CLOSE
+   2    engine     closed block ID, bits 63:32
+   3    engine     closed block ID, bits 31:0
+   4    parser     31:28 GVSP format, 27:11 zero, 10:0 payload length
+   5    parser     block ID, bits 63:32
+   6    parser     block ID, bits 31:0
+   7    parser     packet ID
+   ==== ========== ========================================================
+
+The parser writes at most one word every 4 cycles, since the MAC delivers at
+most one byte per cycle. It pulses write_start with the first byte of a frame,
+and the FIFO then records the frame's slot address and reserves words 0 to 3
+for the engine. Word 4 follows once the format and UDP length are known,
+words 5 to 7 once the block and packet IDs are complete, and then the payload
+words. A frame is admitted word by word while the FIFO has room. When the
+write pointer would reach the free boundary the word is not written, the frame
+is marked as overflowed and it is rolled back at its end, as is a frame that
+fails a check or finds its header queue full (the Bearberry-GVA interface
+specification, section 3.2). write_commit moves the committed pointer to the
+write pointer, and the header is pushed with the slot address in the same
+cycle.
+
+3.2 Port sharing
+----------------
+
+Port A of the macro serves three requesters in fixed priority: the engine's
+slot words, then the parser's words, then the packer's reads. Port B serves
+only the packer. The FIFO keeps a write buffer of at least 2 words, because a
+slot write takes port A for 4 cycles and the parser sees no back-pressure.
+The packer reads only committed words, so a read and a write do not meet on
+one address.
+
+The engine's slot write is a single pulse of slot_write_valid in cycle 8 of
+the grant (section 4.1), with slot_write_port and slot_write_address valid in
+that cycle only. The FIFO of that port writes the 4 words into the slot in the
+4 cycles that follow and then pulses command_stored. slot_write_data comes
+from the engine's result register, which holds it until cycle 7 of the next
+slot, so a FIFO needs to capture only the slot address and can take the words
+from the bus.
+
+3.3 Reads and freeing
+---------------------
+
+The packer reads a FIFO by credits. It loads a read address when it starts
+on a frame and then grants 0 to 2 words per cycle. The FIFO keeps the read
+address and the credits left, and in each cycle it reads the next word
+through port B and, when no write holds port A, the word after it through
+port A. A grant in cycle t is registered at the FIFO input and served from
+cycle t + 1, and a word served in cycle s reaches the packer in cycle s + 3,
+after the macro, the read register in ``gva_fifo_ram`` and the FIFO's output
+register in the central column. Words return in address order, two at most
+in each cycle.
+
+The packer moves the free boundary after each segment, not only after the
+last segment of a frame. Section 7.5 shows that freeing whole frames overflows
+the FIFO. It frees a slot no earlier than the cycle after the slot's
+command_stored pulse, so that no engine write lands in freed words. A
+discarded packet is freed without its payload being read.
+
+4 Context engine
+================
+
+4.1 Pipeline
+------------
+
+The arbiter grants a queue head or a host operation at most once in 8
+cycles, in round robin over the eight ports and the host. Table 3 gives the
+engine's cycles after a grant in cycle 0. The table macros take an address in
+one cycle and present registered data two cycles later, so no logic follows a
+macro output in the cycle in which it appears.
+
+.. table:: Table 3. Engine pipeline
+
+   ===== ============================================================ ==========================
+   Cycle Header                                                       Host operation
+   ===== ============================================================ ==========================
+   0     grant, header registered from the queue head, entry freed    request registered
+   1     hash to both match ways                                      MATCH_READ address,
+                                                                      MATCH_WRITE write
+   2     match data registered
+   3     tag compare of both ways (way 0 first), port check, stream   CONTEXT_READ address
+         to both context halves
+   4     context data registered
+   5     block check and packet checks except the duplicate test,     BITMAP_READ address
+         forced window base, stream to all four bitmap banks
+   6     four bitmap words registered
+   7     duplicate test, set bit, full-word test of all four words,
+         advance over all consecutive full words, first missing
+         packet, completion
+   8     context and bitmap write-back, command to the packer, slot   STREAM_CLEAR write,
+         write to the FIFO, events to the counters                    result to the registers
+   ===== ============================================================ ==========================
+
+The next grant can come in cycle 8. Its context read is in cycle 11 and its
+bitmap read in cycle 13, after the write-back in cycle 8, so a second header
+of the same stream sees all changes of the first through the SRAM with no
+bypass. Each macro port is used in one fixed cycle of the slot for reads and
+in cycle 8 for writes (cycle 1 for the match ways), so two slots do not meet
+on a macro. A host operation takes a separate slot, and the order of headers
+and host operations at the engine is their grant order.
+
+The update of cycle 7 fits in one cycle when the four leading-run encoders
+and the four full-word tests work in parallel on the words with the new bit
+set, and the completion test is made for each possible advance of 0 to 4
+words and then selected. Cycle 5 computes the forced window base and the mask
+of banks to clear, so cycle 7 only applies it.
+
+4.2 Context and window
+----------------------
+
+The context of Table 8 of the Bearberry-GVA interface specification, section
+4.2, is split over two macros, with bits 63:0 (flags, BASE, LAST and
+RECEIVED) in the low half and the block ID in the high half. The window holds the four
+64-bit words BASE to BASE + 3. Packet ID bits 7:6 select the bank and bits 5:0
+the bit, so all four banks are read at the stream's address, and a window
+advance or a forced advance clears the leaving words in the same write. The
+decision rules, the stale distance of 16 and the completion test are those of
+section 4.3 of the interface specification. Packet IDs of 2\ :sup:`20` or more
+are discarded, which keeps LAST, RECEIVED and the missing count within 20
+bits.
+
+Two of these rules follow from cases that failed in earlier forms. A forced
+advance keeps the block open, and the packets that it skips are counted as
+missing when the block is closed, so one lost packet does not close a long
+block while most of it is still arriving. A camera that restarts its block
+count needs STREAM_CLEAR, which software issues before the restart, because a
+restart to a block ID 1 to 16 below the current one is stale.
+
+After ``rst_n`` the engine writes zero into all 256 words of its eight macros
+in 256 cycles, all macros in parallel, and then raises core_ready, which makes
+the ports ready.
+
+5 Packer
+========
+
+5.1 Commands and bypass
+-----------------------
+
+The engine presents a command (port, header and decision) in cycle 8 for
+each header, accepted or not. The packer counts, for each port, the commands
+whose slots have been written and that it has not yet taken, and it takes the
+packets of one port in arrival order. When the packer is idle, no port holds
+a stored command, and the command's port has no older packet waiting, the
+packer takes the command straight from the engine in cycle 9. It then
+ignores that packet's command_stored pulse and skips the slot words when it
+reads the payload. This bypass keeps the header latency within its limit
+(section 7.4). In all other cases the packer reads the 8 slot words from the
+FIFO before the payload.
+
+5.2 Segments
+------------
+
+An accepted packet with payload leaves in segments of at most 256 bytes, 32
+beats. The packer takes one segment from each port with a ready packet in
+turn. For each packet it sends a CLOSE before the first placement, one
+placement (2 beats on desc_*) before each segment's payload, and a COMPLETE
+after the last placement, as the interface specification requires in section
+5.3. A discarded packet sends only its CLOSE, if it has one. The payload is
+packed from 32-bit words into 64-bit beats, and pay_tkeep marks the bytes of
+the last beat. pay_* leaves through a skid buffer. Descriptors pass through
+``gva_desc_out``, a FIFO of 16 beats and a skid buffer, and the packer stalls
+when it is full.
+
+5.3 Read-ahead
+--------------
+
+A segment is read through both ports of its FIFO. A FIFO whose MAC port is
+receiving at line rate loses one port A cycle in four to parser writes, and 4
+cycles per frame to slot writes. The packer collects the words in a
+read-ahead ring of 32 words. It grants credits for one segment at a time, and
+once the credits of the current segment are granted it moves on to the next
+segment, which comes from another port whenever another port has a packet. A
+segment starts when its placement has left the block and its first 16 words
+(or all of them) stand in the ring. The 16 words cover the port A cycles that
+its FIFO loses while it drains (section 7.2), and the 16 further words of the
+ring let the next segment's first words arrive while the current one drains.
+When only one port has packets, the packer may leave idle cycles between
+segments, but not within a segment while pay_tready is high.
+
+6 Memories
+==========
+
+Table 4 lists the 16 macros, where 2P is RM_IHPSG13_2P_512x32_c2_bm_bist and
+1P is RM_IHPSG13_1P_256x64_c2_bm_bist. The floorplan finds them by the
+instance names given. The bit-mask pins are tied high, A_DLY and B_DLY are
+tied to 1, and each BIST_CLK pin shares the clock net of its port. Each macro
+sits behind a wrapper that registers its read data at the macro and holds the
+BIST compare stage (section 15.2).
+
+.. table:: Table 4. SRAM macros
+
+   ===== ===== ============================= =================== ======= =============================
+   Count Macro Instances                     Use                 Address Port usage
+   ===== ===== ============================= =================== ======= =============================
+   8     2P    g_port[N].u_fifo.u_ram        payload FIFO of     word    A: slot writes, parser
+                                             port N                      writes, packer reads.
+                                                                         B: packer reads
+   2     1P    u_engine.u_match_ram0, 1      match ways 0, 1     hash    read and MATCH_WRITE in
+                                                                         cycle 1
+   2     1P    u_engine.u_ctx_ram_lo, _hi    context bits 63:0   stream  read in cycle 3, write in
+                                             and 127:64                  cycle 8
+   4     1P    u_engine.u_bitmap_ram0 to 3   bitmap banks 0 to 3 stream  read in cycle 5, write in
+                                                                         cycle 8
+   ===== ===== ============================= =================== ======= =============================
+
+In functional operation the FIFO's B_WEN is tied low and B_DIN to zero. The
+BIST pins of all macros are driven by their compare stages.
+
+7 Throughput and latency
+========================
+
+7.1 Header rate
+---------------
+
+The smallest well-formed frame carries 14 bytes of Ethernet, 20 of IPv4, 8
+of UDP and 20 of extended-ID GVSP header, and with the FCS it is 66 bytes
+long. A 64-byte frame therefore cannot carry a header. The peak workload adds
+4 to 8 bytes of random payload, so with preamble and inter-frame gap a frame
+takes 90 to 94 byte times, and eight ports deliver one header every 90 / 8 =
+11.25 to 11.75 cycles (about one per 11.3). The engine takes one every 8
+cycles, so it is busy 71% of the time at most, and the rest of its slots
+serve host operations and a backlog.
+
+7.2 Payload rate
+----------------
+
+Eight ports at line rate with 1,500-byte IP packets carry 1,452-byte payloads
+in 1,538 byte times each, which offers 8 x 1,452 / 1,538 = 7.55 bytes per
+cycle. The packer moves one 8-byte beat per cycle, so it has 6% to spare. A
+packet takes 182 beats in 6 segments, and eight packets take 1,456 of each
+1,538 cycles, so the packer may lose at most 82 cycles in 48 segment changes,
+1.7 cycles per change on average.
+
+Within a segment the buffer must make up for port A. In the 32 cycles of a
+256-byte segment port B delivers 32 words and port A at least 32 - 8 - 4 = 20,
+after 8 parser writes and one slot write. The segment needs 64 words, so it
+falls short by at most 12 words, which the first 16 words in the ring cover.
+Those words take at most 8 cycles to read and 4 to arrive, so they are read
+within the last 16 cycles of the previous segment.
+
+At the peak workload the packer must retire a packet every 11.25 cycles on
+average. Reading its 8 slot words and 1 or 2 payload words through both ports
+takes 5 cycles, so the reads of one packet overlap the output of the one
+before.
+
+7.3 Header queue depth
+----------------------
+
+A queue entry is freed at its grant. A head waits at most for one grant of
+each of the eight other requesters (seven ports and the host), 8 x 8 = 64
+cycles. Two frame ends on one port are at least 86 byte times apart (a frame
+with no payload), so with the engine enabled a header is granted before the
+next header of its port arrives, and HDR_DEPTH = 1 loses no frame. A deeper
+queue only holds a longer backlog while ENGINE_EN is 0. The planned depth of 2
+stands until the first synthesis count applies the rule of section 2.
+
+7.4 Header latency
+------------------
+
+Table 5 gives the budget from a header at its queue head, with the engine
+idle, to its first placement beat on desc_tdata.
+
+.. table:: Table 5. Header latency budget
+
+   ============================================================== ====== ======
+   Step                                                           Cycles Cycle
+   ============================================================== ====== ======
+   header at the queue head                                                -1
+   arbiter grant, header registered by the engine                 1      0
+   engine cycles 1 to 8, command out                              8      8
+   packer takes the command by bypass                             1      9
+   first placement beat into ``gva_desc_out``                     1      10
+   descriptor FIFO and skid buffer to desc_tdata                  1      11
+   total                                                          12
+   ============================================================== ====== ======
+
+This leaves one cycle of the limit in Table 6. Without the bypass the slot
+words would be written in cycles 9 to 12 and read back with a latency of 4
+cycles, which would exceed the limit. The bypass does not apply while the
+packer is busy, and the latency then includes the wait for the packer, which
+the limit does not cover.
+
+7.5 FIFO occupancy
+------------------
+
+A 1,452-byte frame takes 8 + 363 = 371 words (1,484 bytes) of the 512. When
+the frames of all eight ports end in the same cycle, the port served last
+starts its first segment after 7 segments of 32 beats, at about cycle 234. Its
+next frame starts 24 cycles after the last one ended (FCS, gap and preamble)
+and its payload about 86 cycles after it, at one word every 4 cycles. The port
+then holds 371 + 8 + (234 - 86) / 4 = 416 words, and 424 words (1,696 bytes)
+at the end of its first segment. From then on it loses 64 words and gains 64
+in each round of eight segments (256 cycles), so 88 words remain free. The
+FIFO would overflow only if that first segment ended after cycle 618,
+when 371 + 8 + (618 - 86) / 4 = 512.
+
+Freed per segment, the FIFO holds little more than one frame. Freed only
+after a whole frame, it must hold the drained frame until its sixth segment,
+about 1,450 cycles after its first, while the next frame arrives. It then
+needs about 720 words, and the FIFO overflows.
+
+Short frames behind a long one on the same port wait in the FIFO with their
+slots while the long frame drains, and they no longer need queue entries. At
+one minimum frame per 90 cycles they add 10 words per 90 cycles, less than the
+64 words per 256 cycles that the port's segments free.
+
+7.6 Figures
+-----------
+
+Table 6 gives the performance figures that the testbench measures, with their
+limits.
+
+.. table:: Table 6. Performance figures
+
+   ======================= =========== ===================================================
+   Figure                  Limit       Condition
+   ======================= =========== ===================================================
+   lost frames             0           peak workload, frames of known streams
+   cycles between grants   at most 8   each queue holding a header
+   header latency, cycles  at most 13  engine idle, queue head to first placement beat
+   payload bytes per cycle at least 8  within segments, eight ports receiving 1,448-byte
+                                       payloads at line rate, pay_tready high
+   ======================= =========== ===================================================
+
+8 Clocks
+========
+
+The block has two clocks. ``clk`` runs at 125 MHz (8.0 ns) and clocks all
+units but the AXI4-Lite front end. ``clk_axil`` is divided by two from ``clk``
+outside the block and arrives with its rising edges aligned to those of
+``clk``. The constraints create each clock on its port and time the paths
+between them as synchronous, so a transfer between the domains has one clk
+period (8 ns) from launch to capture. The clk_axil tree is padded at its root
+to the mean arrival of clk (section 13), so the two trees share one skew
+budget.
+
+The signals that cross between the domains are registered on both sides. The
+access handshake between ``gva_axil_slave`` and ``gva_regs`` has four phases,
+so a request that is high at two clk edges is taken once. core_ready is
+synchronized into clk_axil, and the synchronized rst_axil_n into clk, because
+both fall asynchronously with their resets.
+
+In scan shift both clock ports are driven at 25 MHz (40 ns). The two domains
+lie on separate scan chains (section 15.1), so no shift path crosses between
+them.
+
+9 Resets
+========
+
+9.1 Behaviour
+-------------
+
+Each clock has an active-low reset, asserted asynchronously and released
+through a ``gva_reset_sync`` in its domain. The release reaches the logic
+three clock edges after the pin rises, two for the synchronizer stages and one
+for the register that applies the BIST hold. test_mode bypasses the synchronizer.
+
+``rst_n`` alone resets all clk registers. The engine then sweeps its tables
+for 256 cycles, so READY and the ports rise about 260 cycles after release.
+The AXI4-Lite slave keeps running and sees core_ready fall through its
+synchronizer. It answers an access that it accepted before the reset with
+SLVERR and accepts no new one until READY. The SRAMs keep their contents, and
+the sweep clears the tables.
+
+``rst_axil_n`` alone resets the AXI4-Lite slave. The core sees it two clk
+edges after assertion through a ``gva_sync_bit``. The register file then
+withdraws a host operation that the arbiter has not granted and marks a
+granted one, whose result it drops when the engine delivers it in cycle 8 of
+the slot. The mark is a register, so it does not depend on the length of the
+reset. An operation whose result arrives before the core sees the reset keeps
+its result and sets OP_DONE. The core_ready synchronizer of the slave starts at
+zero after its reset, so its first request reaches the core after the core's
+view of the reset has fallen.
+
+With both resets asserted, each behaves as above while it is low. The core's
+copy of rst_axil_n is reset with the core, so a register file that leaves
+reset finds no operation to withdraw, and the core is ready once ``rst_n`` has
+been released and the sweep has ended, in whatever order the resets end.
+
+9.2 Minimum length
+------------------
+
+Both resets are asserted asynchronously at all registers that they clear.
+Assertion therefore needs only the reset tree, which the constraints bound at
+4 ns, and a pulse that the register pins see whole, one period of the reset's
+clock (8 ns for ``rst_n`` and 16 ns for ``rst_axil_n``). The synchronizer
+stages are cleared at once and need no clock edge while the reset is low. The
+other domain sees ``rst_n`` through READY, which stays low for about 260
+cycles after release, and ``rst_axil_n`` through a synchronizer fed by the
+slave's reset, which stays low for at least two clk_axil periods after
+release. A host operation that was granted before ``rst_axil_n`` ends within
+its 8-cycle slot, and the register file keeps the decision to drop its result
+in a register. None of these needs more than one period of the reset's clock.
+
+The specification's minimum is 64 ns for both resets (the Bearberry-GVA
+interface specification, sections 7.1 and 7.2). That is eight clk cycles, one
+grant slot and four clk_axil periods. It covers the needs above with margin,
+and it spans a whole grant slot even without the release delay of the
+synchronizers. A reset of that length can begin in each cycle of a grant slot
+and of a clk_axil period, which is how the testbench applies it.
+
+10 Modes
+========
+
+Table 8 gives the three modes and the values that the constraints of each
+hold by case analysis.
+
+.. table:: Table 8. Modes
+
+   ====== ========= ======= ======== ====== ======== ===============================================
+   Mode   test_mode scan_en mbist_en clk    clk_axil Use
+   ====== ========= ======= ======== ====== ======== ===============================================
+   func   0         0       0        8 ns   16 ns    normal operation
+   shift  1         1       0        40 ns  40 ns    scan shift through 16 chains
+   mbist  0         0       1        8 ns   16 ns    March C- over all 16 macros, datapath in reset
+   ====== ========= ======= ======== ====== ======== ===============================================
+
+Scan test enters shift with test_mode high, which drives the resets straight
+from their pins, and scan_en high, which opens all clock gates. Capture pulses
+use scan_en low at the shift frequency, so their paths are those of the func
+mode apart from the reset multiplexers, and no fourth mode is constrained.
+After scan test the block is returned to func with test_mode low and a pulse
+on ``rst_n``, which also sweeps the tables.
+
+Raising mbist_en holds the core in reset through the hold input of its
+synchronizer, within two clk edges, so no port is ready and no functional access
+meets a BIST_EN edge. The BIST controller is reset from ``rst_n`` through a
+synchronizer without the hold.
+After mbist_en falls, mbist_done and mbist_fail return to 0 and the core stays
+in reset until ``rst_n`` has been pulsed, after which the sweep clears the
+tables.
+
+11 Timing plan
+==============
+
+Timing is closed at the slow corner (1.08 V, 125 C) with 0.24 ns of setup
+uncertainty, 50 ps of hold uncertainty and a 5% derate. Table 9 gives the
+read paths of the macros into their read registers.
+
+.. table:: Table 9. SRAM read paths at the slow corner
+
+   ========================================================== ========= =========
+   Item                                                       2P FIFO   1P table
+   ========================================================== ========= =========
+   clock-to-output at 0.1 ns clock slew and light load        6.6 ns    5.2 ns
+   with the 5% derate, at the heaviest expected load          6.96 ns   5.46 ns
+   period less setup uncertainty                              7.76 ns   7.76 ns
+   setup of the read register (sg13g2_sdfrbpq_1)              0.32 ns   0.32 ns
+   left for clock skew and wire                               0.48 ns   1.98 ns
+   ========================================================== ========= =========
+
+The FIFO read registers therefore sit at the macro's output pins, and each
+FIFO macro and its read registers hang on one leaf driver with a local skew
+of at most 0.25 ns, which leaves 0.23 ns for the wire. The table macros
+tolerate the block-wide skew of 0.6 ns.
+
+The macro inputs need no setup margin beyond the usual, since the address
+and data setup times are zero or negative and the enable setup is at most
+0.85 ns. Hold is the difficulty. The address hold time is 0.85 ns and the
+write data hold time up to 1.0 ns at the slow corner (0.34 ns at the fast
+corner), against a clock-to-output of about 0.3 ns for the flip-flop that
+drives the pin. Each address, enable, data and BIST input net (about 1,300 in
+all, 71 for each FIFO macro and 88 for each table macro) therefore needs 0.6
+to 0.8 ns of added delay. sg13g2_dlygate4sd3_1 gives 0.55 to 0.7 ns at the
+slow corner, so one or two delay cells per net are expected, and hold repair
+keeps a margin of 0.1 ns.
+
+The units are spread over the die (FIFOs west, engine east, packer
+south-east, registers north-east), so a path that crosses it gets a register
+at each end and takes a whole cycle for the wire. Table 10 lists the
+crossings.
+
+.. table:: Table 10. Paths across the die
+
+   ================================ ==================================================
+   Path                             Registers
+   ================================ ==================================================
+   FIFO read data to the packer     read register at the macro, register in the
+                                    central column, packer input
+   packer read requests to the FIFO packer output, FIFO input
+   queue head to the arbiter        queue entry in the central column, engine header
+   engine slot write to the FIFO    engine result register, FIFO port A register
+   engine command to the packer     engine output, packer bypass register
+   parser events to the counters    parser output, counter event register
+   BIST command and fail bits       controller output, compare stage (and back)
+   ================================ ==================================================
+
+12 Floorplan
+============
+
+The outline is a 2:1 rectangle with its long side north-south, sized for 54%
+utilization of the core by cells and macros. The figures of this section are
+provisional until RTL freeze, when the measured cell area fixes them. The
+macros cover 8 x 685.49 x 219.77 um2 + 8 x 784.48 x 118.78 um2 = 1.95 mm2.
+With 1.05 mm2 of standard cells after the trees and repair, the core is
+(1.95 + 1.05) / 0.54 = 5.56 mm2, or 1,667 by 3,335 um. The unit estimates of
+section 2 give 1.15 mm2 of cells and a core of 1,694 by 3,388 um.
+
+The payload FIFOs form a column at the west edge, ports 0 to 7 from north to
+south, in four pairs. In each pair the upper macro is in R0 and the lower in
+MX, so both face a 250 um channel that holds the two ports' parsers, FIFO
+control and read registers. Pairs are 40 um apart (two halos), and the gap
+between pairs 1 and 2 is widened to 80 um for the clock trunk. The column is
+4 x (2 x 219.77 + 250) + 2 x 40 + 80 = 2,918 um tall, which leaves about 210
+um north and south. A channel can widen to 355 um before the column fills the
+core height. By the estimates each channel is about 65% full.
+
+The table macros form a column at the east edge, centred on the die's height,
+in four facing pairs (match ways, context halves, bitmap banks 0 and 1, banks
+2 and 3) with 100 um channels that hold their wrappers and the stages of
+their pair. The column is 4 x (2 x 118.78 + 100) + 3 x 40 = 1,470 um tall.
+The two columns and their halos take 685.49 + 784.48 + 2 x 20 = 1,510 um of
+the core width, which leaves a central column of about 160 um. It holds the
+arbiter, the engine's update logic, the read registers of the FIFO read bus
+and the header queues, which also use the free areas north and south of the
+engine column. The packer and ``gva_desc_out`` sit south of the engine
+column, and the AXI4-Lite slave, register file, counters and BIST controller
+north of it. Only R0 and MX are used, each macro keeps a 20 um halo, and the
+placed density map sets the final channel widths.
+
+Table 11 gives the pins by edge.
+
+.. table:: Table 11. Pins by edge
+
+   ===== ===== =====================================================================
+   Edge  Pins  Ports
+   ===== ===== =====================================================================
+   west  98    rxN_* at the channel of their FIFO pair, clk and rst_n at the middle
+   east  142   pay_* and desc_*, south of the engine column
+   north 145   axil_*, clk_axil, rst_axil_n, test_mode, scan_en, scan_in, scan_out,
+               mbist_en, mbist_done, mbist_fail
+   south 0
+   ===== ===== =====================================================================
+
+13 Clock tree
+=============
+
+The clk pin enters at the middle of the west edge, in the gap between FIFO
+pairs 1 and 2. A trunk runs east through that gap to the central column, a
+spine runs north and south along the column on Metal4, and ribs run east and
+west along the macro channels on Metal3, so the tree does not cross a macro.
+Root, trunk, spine and ribs, down to the second buffer level, are routed at
+twice the minimum width by a non-default rule, and the tree builder is given
+the rib taps as its roots. The longest path from the pin to a rib tap is about
+3 mm.
+
+Table 12 gives the insertion delay budget at the slow corner.
+
+.. table:: Table 12. Insertion delay budget
+
+   ========================================== =======
+   Segment                                    Delay
+   ========================================== =======
+   pin to rib taps (trunk, spine, ribs)       0.9 ns
+   clock gate (sg13g2_slgcp_1)                0.4 ns
+   leaf tree, three levels at fanout 8        1.2 ns
+   total, against the limit of 3.0 ns         2.5 ns
+   ========================================== =======
+
+The skew of all sinks of both clocks, macro clock pins included, stays within
+0.6 ns at all corners, and within 0.25 ns between each FIFO macro and its
+read registers. The clk_axil tree, about 160 sinks from its north pin, is
+padded at its root to the mean arrival of clk, so that the synchronous paths
+between the domains and the port budgets see one arrival.
+
+14 Power grid
+=============
+
+Table 13 gives the layers of the grid. TopMetal2 belongs to the chip, and
+nothing in the block uses it.
+
+.. table:: Table 13. Power grid layers
+
+   ========= ========== ===================================================
+   Layer     Direction  Use
+   ========= ========== ===================================================
+   Metal1    horizontal cell rails
+   Metal4    vertical   straps over the standard-cell areas
+   Metal5    horizontal straps across the cell areas and the macros'
+                        Metal4 supply pins
+   TopMetal1 vertical   straps over the whole core, VDD and VSS alternating
+   ========= ========== ===================================================
+
+The chip feeds each rail at five fixed taps, one under each of its TopMetal2
+straps. For k = 0 to 4 and y\ :sub:`k` = H(2k + 1) / 10, the VDD tap is at
+(W/2 - 20 um, y\ :sub:`k` - 15 um) and the VSS tap at (W/2 + 20 um,
+y\ :sub:`k` + 15 um), where W and H are the block's width and height. The
+TopMetal1 straps are placed so that a strap of the right rail runs under each
+tap. The clock spine runs on Metal4 beside the tap straps, not on TopMetal1.
+
+The static IR drop limit is 2% per rail at 1.25 times peak power, and the drop
+scales with the current, so the limit at the peak workload that sign-off
+simulates is 2% / 1.25 = 1.6%. It is the block's share, measured from the
+taps. The EM limit is 0.7 x 0.6 = 0.42 of the LEF DC current density at 1.25
+times peak power, or 0.42 / 1.25 = 0.336 at the peak workload, for all
+supply wires and vias. The densest points are expected at the vias under the
+taps. TopMetal1 allows 15 mA/um in the LEF, or 5.0 mA/um at the peak
+workload, so a strap under a tap that carries the tap's current both ways
+needs 1 um of width for each 10 mA at the tap.
+
+Memory BIST accesses all 16 macros in each cycle. By the typical-corner
+Liberty energies (about 40 pJ per FIFO access and 55 pJ per table access) the
+macros then draw about 95 mW, against about 18 mW at the peak workload. The
+grid is checked at the peak workload, as the requirements define it, and the
+BIST case is an estimate only.
+
+15 Test
+=======
+
+15.1 Scan
+---------
+
+Each flip-flop is a scan flip-flop on one of 16 chains, stitched by
+placement after the first global placement. The clk_axil flip-flops (about
+160) form chain 15, and the clk flip-flops share chains 0 to 14, about 940
+each, so a shift takes about 940 cycles (38 us at 25 MHz). The scan ports are
+in the RTL with scan_out tied low until stitching. A register group with a
+load enable of 16 bits or more is clock-gated through ``gva_clock_gate``
+(sg13g2_slgcp_1), whose test enable comes from scan_en. scan_en is buffered as
+a tree.
+
+15.2 Memory BIST
+----------------
+
+``gva_mbist`` runs March C- (w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0,
+r0) over all macros in parallel while mbist_en is high. It broadcasts a
+registered command (access, write, compare, port, data polarity and address)
+to the compare stage in each wrapper, which registers it at the macro, drives
+the BIST pins, compares the read data three cycles after the command and keeps
+a sticky fail bit. The controller runs the elements once on port A and once on
+port B over 512 addresses, 2 x 10 x 512 = 10,240 cycles, and the pipeline
+brings the test to about 10,300 cycles. The table macros take part in the
+port A pass for addresses 0 to 255 only. The controller raises the command's
+enable one cycle before the first access and drops it one cycle after the
+last, so MEN and BIST_MEN are low in the cycles around each BIST_EN edge.
+mbist_done rises at the end, and mbist_fail is the OR of the sixteen fail
+bits.
