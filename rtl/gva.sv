@@ -247,7 +247,8 @@ module gva
       .push            (push),
       .push_header     (push_header),
       .queue_full      (queue_full),
-      .events          (port_events[port])
+      .events          (port_events[port]),
+      .scan_en         (scan_en)
     );
 
     gva_payload_fifo #(
@@ -272,7 +273,8 @@ module gva
       .free_valid          (fifo_free_valid[port]),
       .free_address        (fifo_free_address[port]),
       .bist_command        (bist_command),
-      .bist_fail           (fifo_bist_fail[port])
+      .bist_fail           (fifo_bist_fail[port]),
+      .scan_en             (scan_en)
     );
 
     gva_header_queue #(
@@ -285,7 +287,8 @@ module gva
       .full         (queue_full),
       .pop          (head_pop[port]),
       .head_valid   (head_valid[port]),
-      .head         (head[port])
+      .head         (head[port]),
+      .scan_en      (scan_en)
     );
 
   end
@@ -327,7 +330,8 @@ module gva
     .grant_host     (grant_host),
     .grant_port     (grant_port),
     .grant_header   (grant_header),
-    .grant_request  (grant_request)
+    .grant_request  (grant_request),
+    .scan_en        (scan_en)
   );
 
   gva_engine u_engine (
@@ -361,6 +365,7 @@ module gva
   logic        desc_last;
   logic        desc_ready;
   logic        placement_sent;
+  logic        placement_done;
 
   gva_packer u_packer (
     .clk              (clk),
@@ -381,7 +386,9 @@ module gva
     .desc_data        (desc_data),
     .desc_last        (desc_last),
     .desc_ready       (desc_ready),
-    .placement_sent   (placement_sent)
+    .placement_done   (placement_done),
+    .placement_sent   (placement_sent),
+    .scan_en          (scan_en)
   );
 
   gva_desc_out u_desc_out (
@@ -394,7 +401,9 @@ module gva
     .desc_tdata   (desc_tdata),
     .desc_tlast   (desc_tlast),
     .desc_tvalid  (desc_tvalid),
-    .desc_tready  (desc_tready)
+    .desc_tready  (desc_tready),
+    .placement_done (placement_done),
+    .scan_en      (scan_en)
   );
 
   // ---------------------------------------------------------------------------

@@ -4,7 +4,9 @@
 
 module gva_desc_out
   import gva_pkg::*;
-(
+#(
+  parameter int DEPTH = 16
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        in_valid,
@@ -14,7 +16,155 @@ module gva_desc_out
   output logic [63:0] desc_tdata,
   output logic        desc_tlast,
   output logic        desc_tvalid,
-  input  logic        desc_tready
+  input  logic        desc_tready,
+  output logic        placement_done,
+  input  logic        scan_en
 );
+
+  localparam int INDEX_BITS = $clog2(DEPTH);
+
+  // ---------------------------------------------------------------------------
+  // Beat store
+  // ---------------------------------------------------------------------------
+
+  logic [DEPTH-1:0][64:0] store;
+  logic [INDEX_BITS-1:0]  write_index;
+  logic [INDEX_BITS-1:0]  read_index;
+  logic [INDEX_BITS:0]    count;
+  logic                   empty;
+  logic                   store_push;
+  logic                   store_pop;
+
+  logic                   stage_ready;
+  logic                   stage_valid;
+  logic [64:0]            stage_beat;
+
+  assign empty    = (count == '0);
+  assign in_ready = (count != (INDEX_BITS + 1)'(DEPTH));
+
+  // An empty store passes the beat straight to the skid buffer
+  assign stage_valid = !empty || in_valid;
+  assign stage_beat  = empty ? {in_last, in_data} : store[read_index];
+  assign store_pop   = !empty && stage_ready;
+  assign store_push  = in_valid && in_ready && !(empty && stage_ready);
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_store
+    logic entry_clk;
+
+    gva_clock_gate u_gate (
+      .clk          (clk),
+      .enable       (store_push && (write_index == INDEX_BITS'(entry))),
+      .test_enable  (scan_en),
+      .gated_clk    (entry_clk)
+    );
+
+    logic [64:0] entry_beat;
+
+    always_ff @(posedge entry_clk) begin
+      entry_beat <= {in_last, in_data};
+    end
+
+    assign store[entry] = entry_beat;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_index <= '0;
+      read_index  <= '0;
+      count       <= '0;
+    end else begin
+      if (store_push) begin
+        write_index <= write_index + 1'b1;
+      end
+      if (store_pop) begin
+        read_index <= read_index + 1'b1;
+      end
+      count <= count + (INDEX_BITS + 1)'(store_push) - (INDEX_BITS + 1)'(store_pop);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output skid buffer
+  // ---------------------------------------------------------------------------
+
+  logic        skid_valid;
+  logic [64:0] skid_beat;
+  logic        output_open;
+  logic        output_clk;
+  logic        skid_clk;
+  logic        output_load;
+  logic        skid_load;
+
+  assign stage_ready = !skid_valid;
+  assign output_open = desc_tready || !desc_tvalid;
+  assign output_load = output_open && (skid_valid || stage_valid);
+  assign skid_load   = !output_open && stage_valid && !skid_valid;
+
+  gva_clock_gate u_output_gate (
+    .clk          (clk),
+    .enable       (output_load),
+    .test_enable  (scan_en),
+    .gated_clk    (output_clk)
+  );
+
+  gva_clock_gate u_skid_gate (
+    .clk          (clk),
+    .enable       (skid_load),
+    .test_enable  (scan_en),
+    .gated_clk    (skid_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      desc_tlast <= 1'b0;
+      desc_tdata <= '0;
+    end else begin
+      {desc_tlast, desc_tdata} <= skid_valid ? skid_beat : stage_beat;
+    end
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_beat <= stage_beat;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      desc_tvalid <= 1'b0;
+      skid_valid  <= 1'b0;
+    end else begin
+      if (output_open) begin
+        desc_tvalid <= skid_valid || stage_valid;
+        skid_valid  <= 1'b0;
+      end else if (stage_valid && !skid_valid) begin
+        skid_valid <= 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Placements leaving the block
+  // ---------------------------------------------------------------------------
+
+  logic first_beat;
+  logic placement_open;
+  logic beat_taken;
+  logic beat_placement;
+
+  assign beat_taken     = desc_tvalid && desc_tready;
+  assign beat_placement = first_beat ? (desc_tdata[63:60] == DESC_PLACEMENT) : placement_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_beat     <= 1'b1;
+      placement_open <= 1'b0;
+      placement_done <= 1'b0;
+    end else begin
+      placement_done <= beat_taken && desc_tlast && beat_placement;
+      if (beat_taken) begin
+        first_beat     <= desc_tlast;
+        placement_open <= beat_placement;
+      end
+    end
+  end
 
 endmodule

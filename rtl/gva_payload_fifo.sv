@@ -26,7 +26,336 @@ module gva_payload_fifo
   input  logic                      free_valid,
   input  logic [FIFO_ADDR_BITS-1:0] free_address,
   input  bist_command_t             bist_command,
-  output logic                      bist_fail
+  output logic                      bist_fail,
+  input  logic                      scan_en
 );
+
+  typedef logic [FIFO_ADDR_BITS-1:0] address_t;
+
+  localparam logic [PORT_BITS-1:0] PORT_ID = PORT_BITS'(PORT);
+
+  // ---------------------------------------------------------------------------
+  // Write pointers
+  // ---------------------------------------------------------------------------
+
+  address_t write_pointer;
+  address_t frame_start;
+  address_t committed;
+  address_t free_boundary;
+  logic     overflow;
+  address_t space;
+  logic     word_accepted;
+  address_t pointer_written;
+  address_t pointer_rolled;
+
+  // One word stays unused so that equal pointers mean empty
+  assign space = free_boundary - write_pointer - 1'b1;
+
+  assign word_accepted   = write_valid && !overflow && (space != '0);
+  assign pointer_written = word_accepted ? write_pointer + 1'b1 : write_pointer;
+  assign pointer_rolled  = write_rollback ? frame_start : pointer_written;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      frame_start   <= '0;
+      committed     <= '0;
+      overflow      <= 1'b0;
+    end else begin
+      if (write_commit) begin
+        committed <= pointer_written;
+      end
+      if (write_start) begin
+        frame_start <= pointer_rolled;
+        if (space < address_t'(SLOT_WORDS / 2)) begin
+          write_pointer <= pointer_rolled;
+          overflow      <= 1'b1;
+        end else begin
+          write_pointer <= pointer_rolled + address_t'(SLOT_WORDS / 2);
+          overflow      <= 1'b0;
+        end
+      end else begin
+        write_pointer <= pointer_rolled;
+        if (write_valid && !word_accepted) begin
+          overflow <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_boundary <= '0;
+    end else if (free_valid) begin
+      free_boundary <= free_address;
+    end
+  end
+
+  assign frame_slot     = frame_start;
+  assign frame_overflow = overflow;
+
+  // ---------------------------------------------------------------------------
+  // Parser write buffer
+  // ---------------------------------------------------------------------------
+
+  logic [1:0]      buffer_count;
+  logic            buffer_head;
+  logic            buffer_tail;
+  address_t [1:0]  buffer_address;
+  logic [1:0][31:0] buffer_data;
+  logic            buffer_pop;
+  logic [1:0]      buffer_load;
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_buffer
+    logic entry_clk;
+
+    assign buffer_load[entry] = word_accepted && (buffer_tail == entry[0]);
+
+    gva_clock_gate u_gate (
+      .clk          (clk),
+      .enable       (buffer_load[entry]),
+      .test_enable  (scan_en),
+      .gated_clk    (entry_clk)
+    );
+
+    address_t    entry_address;
+    logic [31:0] entry_data;
+
+    always_ff @(posedge entry_clk) begin
+      entry_address <= write_pointer;
+      entry_data    <= write_data;
+    end
+
+    assign buffer_address[entry] = entry_address;
+    assign buffer_data[entry]    = entry_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_count <= '0;
+      buffer_head  <= 1'b0;
+      buffer_tail  <= 1'b0;
+    end else begin
+      if (word_accepted) begin
+        buffer_tail <= ~buffer_tail;
+      end
+      if (buffer_pop) begin
+        buffer_head <= ~buffer_head;
+      end
+      buffer_count <= buffer_count + {1'b0, word_accepted} - {1'b0, buffer_pop};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Engine slot write
+  // ---------------------------------------------------------------------------
+
+  logic         slot_hit;
+  logic         slot_active;
+  logic [1:0]   slot_index;
+  address_t     slot_base;
+  logic [127:0] slot_words;
+  logic         slot_clk;
+
+  assign slot_hit = slot_write_valid && (slot_write_port == PORT_ID);
+
+  gva_clock_gate u_slot_gate (
+    .clk          (clk),
+    .enable       (slot_hit),
+    .test_enable  (scan_en),
+    .gated_clk    (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    slot_words <= slot_write_data;
+    slot_base  <= slot_write_address;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_active    <= 1'b0;
+      slot_index     <= '0;
+      command_stored <= 1'b0;
+    end else begin
+      command_stored <= slot_active && (slot_index == 2'd3);
+      if (slot_hit) begin
+        slot_active <= 1'b1;
+        slot_index  <= '0;
+      end else if (slot_active) begin
+        slot_index <= slot_index + 1'b1;
+        if (slot_index == 2'd3) begin
+          slot_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read engine
+  // ---------------------------------------------------------------------------
+
+  // The packer grants read credits; the read address advances here, so a read
+  // that loses port A to a write simply moves to the next cycle and the words
+  // still return in address order.
+  fifo_read_t request;
+  address_t   read_address;
+  logic [6:0] credits;
+  address_t   base_address;
+  logic [6:0] base_credits;
+  logic       a_taken;
+  logic [1:0] served;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request <= '0;
+    end else begin
+      request <= read_request;
+    end
+  end
+
+  assign a_taken      = slot_active || (buffer_count != '0);
+  assign base_address = request.load ? request.address : read_address;
+  assign base_credits = credits + 7'(request.credit);
+
+  always_comb begin
+    if (!a_taken && (base_credits >= 7'd2)) begin
+      served = 2'd2;
+    end else if (base_credits != '0) begin
+      served = 2'd1;
+    end else begin
+      served = 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_address <= '0;
+      credits      <= '0;
+    end else begin
+      read_address <= base_address + address_t'(served);
+      credits      <= base_credits - 7'(served);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Port A sharing: slot write, parser write, packer read
+  // ---------------------------------------------------------------------------
+
+  logic        a_enable;
+  logic        a_write;
+  address_t    a_address;
+  logic [31:0] a_write_data;
+  logic [31:0] a_read_data;
+  logic [31:0] b_read_data;
+
+  always_comb begin
+    buffer_pop   = 1'b0;
+    a_enable     = 1'b0;
+    a_write      = 1'b0;
+    a_address    = base_address + 1'b1;
+    a_write_data = buffer_data[buffer_head];
+    if (slot_active) begin
+      a_enable     = 1'b1;
+      a_write      = 1'b1;
+      a_address    = slot_base + address_t'(slot_index);
+      a_write_data = slot_words[32*slot_index +: 32];
+    end else if (buffer_count != '0) begin
+      buffer_pop = 1'b1;
+      a_enable   = 1'b1;
+      a_write    = 1'b1;
+      a_address  = buffer_address[buffer_head];
+    end else if (served == 2'd2) begin
+      a_enable = 1'b1;
+    end
+  end
+
+  gva_fifo_ram u_ram (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .a_enable      (a_enable),
+    .a_write       (a_write),
+    .a_address     (a_address),
+    .a_write_data  (a_write_data),
+    .a_read_data   (a_read_data),
+    .b_enable      (served != 2'd0),
+    .b_address     (base_address),
+    .b_read_data   (b_read_data),
+    .bist_command  (bist_command),
+    .bist_fail     (bist_fail)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Read data to the packer
+  // ---------------------------------------------------------------------------
+
+  // A grant in cycle t is served from cycle t+1 on; words served in cycle s
+  // reach read_data in cycle s+3 (macro, wrapper register, this register).
+  logic [1:0]  served_issued;
+  logic [1:0]  served_returned;
+  logic [1:0]  returned_count;
+  logic [31:0] returned_first;
+  logic [31:0] returned_second;
+  logic        data_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      served_issued   <= '0;
+      served_returned <= '0;
+      returned_count  <= '0;
+    end else begin
+      served_issued   <= served;
+      served_returned <= served_issued;
+      returned_count  <= served_returned;
+    end
+  end
+
+  gva_clock_gate u_data_gate (
+    .clk          (clk),
+    .enable       (served_returned != 2'd0),
+    .test_enable  (scan_en),
+    .gated_clk    (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    returned_first  <= b_read_data;
+    returned_second <= a_read_data;
+  end
+
+  assign read_data.count  = returned_count;
+  assign read_data.first  = returned_first;
+  assign read_data.second = returned_second;
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  address_t freed_words;
+  address_t committed_words;
+
+  assign freed_words     = free_address - free_boundary;
+  assign committed_words = committed - free_boundary;
+
+  // Checks sample a flag rather than rst_n itself, which stays asynchronous
+  logic checking;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b0;
+    end else begin
+      checking <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!checking)
+    !(word_accepted && (buffer_count == 2'd2) && !buffer_pop))
+    else $error("payload FIFO %0d: write buffer overflow", PORT);
+
+  assert property (@(posedge clk) disable iff (!checking)
+    !(request.load && (credits != '0)))
+    else $error("payload FIFO %0d: read address loaded with credits left", PORT);
+
+  assert property (@(posedge clk) disable iff (!checking)
+    !(free_valid && (freed_words > committed_words)))
+    else $error("payload FIFO %0d: free boundary beyond committed words", PORT);
 
 endmodule

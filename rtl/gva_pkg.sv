@@ -164,21 +164,23 @@ package gva_pkg;
   } bist_command_t;
 
   // ---------------------------------------------------------------------------
-  // Packer read request to one payload FIFO
+  // Packer read grant to one payload FIFO and the words it returns
   // ---------------------------------------------------------------------------
 
+  // load restarts the FIFO's read address (only when no credit is left there);
+  // credit grants 0 to 2 more words, read in address order through port B and,
+  // when no write holds it, port A.
   typedef struct packed {
-    logic                      a_valid;
-    logic [FIFO_ADDR_BITS-1:0] a_address;
-    logic                      b_valid;
-    logic [FIFO_ADDR_BITS-1:0] b_address;
+    logic                      load;
+    logic [FIFO_ADDR_BITS-1:0] address;
+    logic [1:0]                credit;
   } fifo_read_t;
 
+  // count words valid this cycle, first the lower address
   typedef struct packed {
-    logic        a_valid;
-    logic [31:0] a_data;
-    logic        b_valid;
-    logic [31:0] b_data;
+    logic [1:0]  count;
+    logic [31:0] first;
+    logic [31:0] second;
   } fifo_data_t;
 
 endpackage
