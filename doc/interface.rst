@@ -467,7 +467,7 @@ While mbist_en is high the core is held in reset, no port is ready, and a
 March C- test runs over all 16 SRAM macros (both ports of each payload FIFO).
 mbist_done rises when the test has ended and stays high with mbist_fail while
 mbist_en is high. mbist_fail is high if any read returned a wrong word. Both
-outputs are 0 while mbist_en is low. The test takes about 10,300 clk cycles.
+outputs are 0 while mbist_en is low. The test takes 10,254 clk cycles from the rise of mbist_en to mbist_done.
 After mbist_en falls the core stays in reset until ``rst_n`` has been
 asserted and released, and the sweep then clears the tables again.
 

@@ -449,7 +449,8 @@ module gva
     .access_strobe       (access_strobe),
     .access_acknowledge  (access_acknowledge),
     .access_read_data    (access_read_data),
-    .access_error        (access_error)
+    .access_error        (access_error),
+    .scan_en             (scan_en)
   );
 
   gva_regs u_regs (
@@ -475,7 +476,8 @@ module gva
     .host_done           (host_done),
     .host_data           (host_data),
     .counter_index       (counter_index),
-    .counter_value       (counter_value)
+    .counter_value       (counter_value),
+    .scan_en             (scan_en)
   );
 
   gva_counters u_counters (
@@ -486,7 +488,8 @@ module gva
     .engine_events   (engine_events),
     .placement_sent  (placement_sent),
     .index           (counter_index),
-    .value           (counter_value)
+    .value           (counter_value),
+    .scan_en         (scan_en)
   );
 
 endmodule

@@ -6,7 +6,10 @@ module gva_fifo_ram
   import gva_pkg::*;
 (
   input  logic                      clk,
+  // Unused, since the BIST stages must run while the datapath is in reset
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                      rst_n,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                      a_enable,
   input  logic                      a_write,
   input  logic [FIFO_ADDR_BITS-1:0] a_address,
@@ -27,16 +30,14 @@ module gva_fifo_ram
   bist_command_t issued;
   bist_command_t returned;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage    <= '0;
-      issued   <= '0;
-      returned <= '0;
-    end else begin
-      stage    <= bist_command;
-      issued   <= stage;
-      returned <= issued;
-    end
+  // The BIST stages take no reset, because rst_n here is the datapath reset,
+  // which is held low for the whole test. The controller has a reset of its
+  // own, and its idle command clears these stages and the fail bit within
+  // three cycles.
+  always_ff @(posedge clk) begin
+    stage    <= bist_command;
+    issued   <= stage;
+    returned <= issued;
   end
 
   logic        bist_a_access;
@@ -110,10 +111,8 @@ module gva_fifo_ram
   assign checked_data = returned.port_b ? b_read_data : a_read_data;
   assign mismatch     = returned.enable & returned.compare & (checked_data != {32{returned.polarity}});
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bist_fail <= 1'b0;
-    end else if (!bist_command.enable && !stage.enable) begin
+  always_ff @(posedge clk) begin
+    if (!bist_command.enable && !stage.enable) begin
       bist_fail <= 1'b0;
     end else if (mismatch) begin
       bist_fail <= 1'b1;

@@ -6,7 +6,10 @@ module gva_table_ram
   import gva_pkg::*;
 (
   input  logic                      clk,
+  // Unused, since the BIST stages must run while the datapath is in reset
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                      rst_n,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                      enable,
   input  logic                      write,
   input  logic [7:0]                address,
@@ -24,16 +27,14 @@ module gva_table_ram
   bist_command_t issued;
   bist_command_t returned;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage    <= '0;
-      issued   <= '0;
-      returned <= '0;
-    end else begin
-      stage    <= bist_command;
-      issued   <= stage;
-      returned <= issued;
-    end
+  // The BIST stages take no reset, because rst_n here is the datapath reset,
+  // which is held low for the whole test. The controller has a reset of its
+  // own, and its idle command clears these stages and the fail bit within
+  // three cycles.
+  always_ff @(posedge clk) begin
+    stage    <= bist_command;
+    issued   <= stage;
+    returned <= issued;
   end
 
   // The table macros have one port and only 256 words, so port B passes and
@@ -85,10 +86,8 @@ module gva_table_ram
   assign mismatch = returned.enable & returned.compare & ~returned.port_b & ~returned.address[8]
                   & (read_data != {64{returned.polarity}});
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bist_fail <= 1'b0;
-    end else if (!bist_command.enable && !stage.enable) begin
+  always_ff @(posedge clk) begin
+    if (!bist_command.enable && !stage.enable) begin
       bist_fail <= 1'b0;
     end else if (mismatch) begin
       bist_fail <= 1'b1;
