@@ -25,21 +25,15 @@ module gva_arbiter
 );
 
   // ---------------------------------------------------------------------------
-  // Queue heads at the arbiter input
+  // Queue heads
   // ---------------------------------------------------------------------------
 
-  // Only the valid bits are registered here. The queue registers pop, so a head
-  // settles within three cycles of a grant, well inside the 8-cycle interval,
-  // and the chosen head is taken straight from its queue into grant_header.
+  // Heads and their valid bits are registers in the queues and are used here
+  // directly, to keep the header latency. The queue registers pop, so a head
+  // settles within three cycles of a grant, well inside the 8-cycle interval.
   logic [PORTS-1:0] head_seen_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      head_seen_valid <= '0;
-    end else begin
-      head_seen_valid <= head_valid;
-    end
-  end
+  assign head_seen_valid = head_valid;
 
   // ---------------------------------------------------------------------------
   // Grant interval

@@ -5,7 +5,7 @@
 module gva_desc_out
   import gva_pkg::*;
 #(
-  parameter int DEPTH = 16
+  parameter int DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -32,13 +32,15 @@ module gva_packer
   input  logic                                  scan_en
 );
 
-  localparam int RING_BITS   = $clog2(RING_WORDS);
-  localparam int QUEUE_BITS  = $clog2(QUEUE_DEPTH);
-  localparam int COUNT_BITS  = 7;
+  localparam int RING_BITS          = $clog2(RING_WORDS);
+  localparam int QUEUE_BITS         = $clog2(QUEUE_DEPTH);
+  localparam int COUNT_BITS         = 7;
+  localparam int SEGMENT_INDEX_BITS = LENGTH_BITS - $clog2(SEGMENT_BYTES);
 
   typedef logic [FIFO_ADDR_BITS-1:0] address_t;
   typedef logic [RING_BITS:0]        ring_pointer_t;
   typedef logic [COUNT_BITS-1:0]     count_t;
+  typedef logic [SEGMENT_INDEX_BITS-1:0] segment_index_t;
 
   typedef struct packed {
     logic [STREAM_BITS-1:0]    stream;
@@ -48,7 +50,6 @@ module gva_packer
     logic                      complete;
     logic [PACKET_ID_BITS-1:0] received;
     address_t                  payload_address;
-    address_t                  end_address;
   } packet_t;
 
   typedef struct packed {
@@ -96,7 +97,7 @@ module gva_packer
   logic [PORTS-1:0]                 active;
   logic [PORTS-1:0]                 needs_load;
   packet_t [PORTS-1:0]              packet;
-  logic [PORTS-1:0][LENGTH_BITS-1:0] offset;
+  segment_index_t [PORTS-1:0]       segment_index;
   logic [PORTS-1:0]                 port_busy;
   fifo_read_t [PORTS-1:0]           request;
 
@@ -275,19 +276,25 @@ module gva_packer
   assign decode_close       = decode_result.close;
   assign decode_complete    = decode_result.complete && !decode_has_payload;
   assign decode_go          = decode_valid && (stage_free || !(decode_close || decode_complete));
-  assign slot_decoded       = decode_go && !decode_bypass;
+  assign slot_decoded       = (slot_state == SLOT_READY) && (stage_free || !(decode_close || decode_complete));
 
   // ---------------------------------------------------------------------------
   // Segment pick
   // ---------------------------------------------------------------------------
 
-  logic                      pick_open;
-  logic                      pick_found;
-  logic [PORT_BITS-1:0]      pick_port;
+  logic                      select;
+  logic                      select_found;
+  logic [PORT_BITS-1:0]      select_port;
   logic [PORT_BITS-1:0]      pick_start;
+  logic                      choice_valid;
+  logic                      pick_open;
+  logic [PORT_BITS-1:0]      pick_port;
   logic                      pick;
   packet_t                   pick_packet;
-  logic [LENGTH_BITS-1:0]    pick_remaining;
+  segment_index_t            pick_index;
+  segment_index_t            pick_index_next;
+  segment_index_t            pick_left;
+  logic [LENGTH_BITS-1:0]    pick_offset;
   logic [8:0]                pick_length;
   logic [6:0]                pick_words;
   logic                      pick_last;
@@ -304,28 +311,55 @@ module gva_packer
 
   logic [QUEUE_BITS:0]       queue_count;
 
+  // Round robin over the ports with a packet in progress. The choice is
+  // registered and its segment is built in a later cycle, which keeps the
+  // priority search apart from the packet field mux and the segment sums.
   always_comb begin
-    pick_found = 1'b0;
-    pick_port  = pick_start;
+    select_found = 1'b0;
+    select_port  = pick_start;
     for (int step = PORTS - 1; step >= 0; step--) begin
       if (active[PORT_BITS'(pick_start + PORT_BITS'(step))]) begin
-        pick_found = 1'b1;
-        pick_port  = PORT_BITS'(pick_start + PORT_BITS'(step));
+        select_found = 1'b1;
+        select_port  = PORT_BITS'(pick_start + PORT_BITS'(step));
       end
     end
   end
 
+  assign select = !choice_valid && select_found;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_start   <= '0;
+      pick_port    <= '0;
+      choice_valid <= 1'b0;
+    end else begin
+      if (select) begin
+        pick_start   <= select_port + 1'b1;
+        pick_port    <= select_port;
+        choice_valid <= 1'b1;
+      end else if (pick) begin
+        choice_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Segment of the chosen port
   assign pick_open = !next_valid && stage_free && !(decode_go && (decode_close || decode_complete))
                    && (queue_count != (QUEUE_BITS + 1)'(QUEUE_DEPTH));
-  assign pick      = pick_open && pick_found;
+  assign pick      = pick_open && choice_valid;
 
-  assign pick_packet    = packet[pick_port];
-  assign pick_remaining = pick_packet.length - offset[pick_port];
-  assign pick_last      = (pick_remaining <= LENGTH_BITS'(SEGMENT_BYTES));
-  assign pick_length    = pick_last ? 9'(pick_remaining) : 9'(SEGMENT_BYTES);
-  assign pick_words     = 7'((10'(pick_length) + 10'd3) >> 2);
-  assign pick_end       = pick_last ? pick_packet.end_address
-                                    : pick_packet.payload_address + address_t'((offset[pick_port] >> 2) + LENGTH_BITS'(64));
+  // Segments before the last are whole, so the offset is a segment count and
+  // only the upper length bits take part in the sums.
+  assign pick_packet     = packet[pick_port];
+  assign pick_index      = segment_index[pick_port];
+  assign pick_index_next = pick_index + 1'b1;
+  assign pick_left       = pick_packet.length[LENGTH_BITS-1:8] - pick_index;
+  assign pick_last       = (pick_left == '0) || ((pick_left == segment_index_t'(1)) && (pick_packet.length[7:0] == '0));
+  assign pick_length     = (pick_left == '0) ? {1'b0, pick_packet.length[7:0]} : 9'(SEGMENT_BYTES);
+  assign pick_offset     = {pick_index, 8'd0};
+  assign pick_words      = 7'((10'(pick_length) + 10'd3) >> 2);
+  assign pick_end        = pick_last ? head_address[pick_port]
+                                     : {pick_packet.payload_address[8:6] + pick_index_next, pick_packet.payload_address[5:0]};
 
   assign pick_segment.words = pick_words;
   assign pick_segment.beats = 6'((10'(pick_length) + 10'd7) >> 3);
@@ -358,11 +392,9 @@ module gva_packer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pick_start <= '0;
       next_valid <= 1'b0;
     end else begin
       if (pick) begin
-        pick_start <= pick_port + 1'b1;
         next_valid <= 1'b1;
       end else if (transfer) begin
         next_valid <= 1'b0;
@@ -404,7 +436,7 @@ module gva_packer
       end
     end else if (pick) begin
       stage_load      = 1'b1;
-      stage_new[0]    = {1'b0, DESC_PLACEMENT, pick_packet.stream, pick_length, offset[pick_port],
+      stage_new[0]    = {1'b0, DESC_PLACEMENT, pick_packet.stream, pick_length, pick_offset,
                          32'(pick_packet.packet_id)};
       stage_new[1]    = {1'b1, pick_packet.block_id};
       stage_new[2]    = {1'b0, DESC_COMPLETE, pick_packet.stream, 20'd0, 32'(pick_packet.received)};
@@ -455,8 +487,8 @@ module gva_packer
   ring_pointer_t        alloc_pointer;
   ring_pointer_t        alloc_next;
   ring_pointer_t        read_pointer;
-  ring_pointer_t        ring_used;
   ring_pointer_t        ring_free;
+  logic [1:0]           ring_emitted;
 
   logic [1:0][PORT_BITS-1:0] lane_port;
   logic [1:0][RING_BITS-1:0] lane_pointer;
@@ -469,8 +501,15 @@ module gva_packer
   logic                      lane_reset;
   logic                      load_ok;
 
-  assign ring_used = alloc_pointer - read_pointer;
-  assign ring_free = ring_pointer_t'(RING_WORDS) - ring_used;
+  // Free ring words are counted in a register of their own, which keeps the
+  // pointer difference out of the credit path.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_free <= ring_pointer_t'(RING_WORDS);
+    end else begin
+      ring_free <= ring_free - ring_pointer_t'(issue_credit) + ring_pointer_t'(ring_emitted);
+    end
+  end
 
   always_comb begin
     issue_credit = 2'd0;
@@ -610,23 +649,46 @@ module gva_packer
   // Read-ahead ring
   // ---------------------------------------------------------------------------
 
+  localparam int BANK_BITS = RING_BITS - 1;
+
   logic [RING_WORDS-1:0][31:0] ring;
   logic [RING_WORDS-1:0]       ring_valid;
   logic [RING_WORDS-1:0]       ring_set;
   logic [RING_WORDS-1:0]       ring_clear;
 
+  // The ring is kept as an even and an odd bank. A lane writes two adjacent
+  // words, which always fall into different banks, so each entry chooses
+  // between the two lanes only.
+  logic [1:0][1:0][31:0]          lane_bank_word;
+  logic [1:0][1:0][BANK_BITS-1:0] lane_bank_index;
+  logic [1:0][1:0]                lane_bank_write;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane_bank
+    logic [BANK_BITS-1:0] next_index;
+    logic                 odd_start;
+
+    assign next_index = lane_pointer[lane][RING_BITS-1:1] + 1'b1;
+    assign odd_start  = lane_pointer[lane][0];
+
+    assign lane_bank_word[lane][0]  = odd_start ? lane_words[lane][63:32] : lane_words[lane][31:0];
+    assign lane_bank_word[lane][1]  = odd_start ? lane_words[lane][31:0] : lane_words[lane][63:32];
+    assign lane_bank_index[lane][0] = odd_start ? next_index : lane_pointer[lane][RING_BITS-1:1];
+    assign lane_bank_index[lane][1] = lane_pointer[lane][RING_BITS-1:1];
+    assign lane_bank_write[lane][0] = odd_start ? (lane_count[lane] == 2'd2) : (lane_count[lane] != 2'd0);
+    assign lane_bank_write[lane][1] = odd_start ? (lane_count[lane] != 2'd0) : (lane_count[lane] == 2'd2);
+  end
+
   for (genvar entry = 0; entry < RING_WORDS; entry++) begin : g_ring
-    logic lane0_first;
-    logic lane0_second;
-    logic lane1_first;
-    logic lane1_second;
+    localparam int BANK  = entry % 2;
+    localparam int INDEX = entry / 2;
+
+    logic lane0_write;
+    logic lane1_write;
     logic entry_clk;
 
-    assign lane0_first  = (lane_count[0] != 2'd0) && (lane_pointer[0] == RING_BITS'(entry));
-    assign lane0_second = (lane_count[0] == 2'd2) && (RING_BITS'(lane_pointer[0] + 1'b1) == RING_BITS'(entry));
-    assign lane1_first  = (lane_count[1] != 2'd0) && (lane_pointer[1] == RING_BITS'(entry));
-    assign lane1_second = (lane_count[1] == 2'd2) && (RING_BITS'(lane_pointer[1] + 1'b1) == RING_BITS'(entry));
-    assign ring_set[entry] = lane0_first || lane0_second || lane1_first || lane1_second;
+    assign lane0_write = lane_bank_write[0][BANK] && (lane_bank_index[0][BANK] == BANK_BITS'(INDEX));
+    assign lane1_write = lane_bank_write[1][BANK] && (lane_bank_index[1][BANK] == BANK_BITS'(INDEX));
+    assign ring_set[entry] = lane0_write || lane1_write;
 
     gva_clock_gate u_gate (
       .clk          (clk),
@@ -638,15 +700,7 @@ module gva_packer
     logic [31:0] entry_word;
 
     always_ff @(posedge entry_clk) begin
-      if (lane0_first) begin
-        entry_word <= lane_words[0][31:0];
-      end else if (lane0_second) begin
-        entry_word <= lane_words[0][63:32];
-      end else if (lane1_first) begin
-        entry_word <= lane_words[1][31:0];
-      end else begin
-        entry_word <= lane_words[1][63:32];
-      end
+      entry_word <= lane0_write ? lane_bank_word[0][BANK] : lane_bank_word[1][BANK];
     end
 
     assign ring[entry] = entry_word;
@@ -759,6 +813,7 @@ module gva_packer
   assign start_ok     = (queue_count != '0) && (placements_ready != '0) && start_filled;
 
   assign read_index      = read_pointer[RING_BITS-1:0];
+  assign ring_emitted    = !out_emit ? 2'd0 : (out_single ? 2'd1 : 2'd2);
   assign read_index_next = read_index + 1'b1;
   assign out_single      = out_odd && (out_beats == 6'd1);
   assign out_have        = ring_valid[read_index] && (out_single || ring_valid[read_index_next]);
@@ -805,7 +860,22 @@ module gva_packer
   end
 
   assign beat_valid = out_emit;
-  assign beat_data  = {out_single ? 32'd0 : ring[read_index_next], ring[read_index]};
+  // Banked read of the two words at read_index
+  logic [BANK_BITS-1:0] even_index;
+  logic [BANK_BITS-1:0] odd_index;
+  logic [31:0]          even_word;
+  logic [31:0]          odd_word;
+  logic [31:0]          low_word;
+  logic [31:0]          high_word;
+
+  assign odd_index  = read_index[RING_BITS-1:1];
+  assign even_index = odd_index + BANK_BITS'(read_index[0]);
+  assign even_word  = ring[{even_index, 1'b0}];
+  assign odd_word   = ring[{odd_index, 1'b1}];
+  assign low_word   = read_index[0] ? odd_word : even_word;
+  assign high_word  = read_index[0] ? even_word : odd_word;
+
+  assign beat_data  = {out_single ? 32'd0 : high_word, low_word};
   assign beat_keep  = (out_beats == 6'd1) ? out_keep : 8'hFF;
   assign beat_last  = (out_beats == 6'd1);
 
@@ -870,6 +940,7 @@ module gva_packer
   logic [PORTS-1:0]                 free_pending;
   address_t [PORTS-1:0]             free_target;
   count_t [PORTS-1:0]               free_countdown;
+  logic [PORTS-1:0]                 free_join;
 
   for (genvar port = 0; port < PORTS; port++) begin : g_port
     localparam logic [PORT_BITS-1:0] PORT_ID = PORT_BITS'(port);
@@ -902,7 +973,7 @@ module gva_packer
         end
         stored_count[port] <= stored_count[port]
                             + count_t'(stored_pulse[port] && !skip_stored[port])
-                            - count_t'(decode_here && !decode_bypass);
+                            - count_t'(slot_decoded && (slot_port == PORT_ID));
       end
     end
 
@@ -922,7 +993,6 @@ module gva_packer
     assign packet_new.complete        = decode_result.complete;
     assign packet_new.received        = decode_result.received;
     assign packet_new.payload_address = decode_payload;
-    assign packet_new.end_address     = decode_end;
 
     gva_clock_gate u_packet_gate (
       .clk          (clk),
@@ -945,17 +1015,17 @@ module gva_packer
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        active[port]     <= 1'b0;
-        needs_load[port] <= 1'b0;
-        offset[port]     <= '0;
+        active[port]        <= 1'b0;
+        needs_load[port]    <= 1'b0;
+        segment_index[port] <= '0;
       end else begin
         if (decode_here && decode_has_payload) begin
-          active[port]     <= 1'b1;
-          needs_load[port] <= decode_bypass;
-          offset[port]     <= '0;
+          active[port]        <= 1'b1;
+          needs_load[port]    <= decode_bypass;
+          segment_index[port] <= '0;
         end else if (pick_here) begin
-          offset[port]     <= offset[port] + LENGTH_BITS'(pick_length);
-          needs_load[port] <= 1'b0;
+          segment_index[port] <= pick_index_next;
+          needs_load[port]    <= 1'b0;
           if (pick_last) begin
             active[port] <= 1'b0;
           end
@@ -965,20 +1035,26 @@ module gva_packer
 
     // Free each segment once its last word has arrived. A frame drains at
     // about its port's line rate, so holding its space until the frame ends
-    // would need room for two full frames.
+    // would need room for two full frames. The words still outstanding are
+    // added one cycle after the transfer, from the register, to keep the
+    // credit logic of that cycle out of the sum.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         free_pending[port]   <= 1'b0;
+        free_join[port]      <= 1'b0;
         free_target[port]    <= '0;
         free_countdown[port] <= '0;
         free_valid[port]     <= 1'b0;
         free_address[port]   <= '0;
       end else begin
         free_valid[port] <= 1'b0;
+        free_join[port]  <= transfer_free;
         if (transfer_free) begin
           free_pending[port]   <= 1'b1;
           free_target[port]    <= next_end;
-          free_countdown[port] <= outstanding_next[port] + count_t'(next_words);
+          free_countdown[port] <= count_t'(next_words);
+        end else if (free_join[port]) begin
+          free_countdown[port] <= free_countdown[port] + outstanding[port] - count_t'(arrived[port]);
         end else if (decode_free) begin
           free_pending[port]   <= 1'b1;
           free_target[port]    <= decode_end;
@@ -1028,7 +1104,11 @@ module gva_packer
     else $error("packer: accepted packet ID out of range");
 
   assert property (@(posedge clk) disable iff (!checking)
-    !(out_emit && (ring_used == '0)))
+    !(out_emit && (ring_free == ring_pointer_t'(RING_WORDS))))
     else $error("packer: beat from an empty ring");
+
+  assert property (@(posedge clk) disable iff (!checking)
+    (ring_free == ring_pointer_t'(RING_WORDS) - (alloc_pointer - read_pointer)))
+    else $error("packer: free word count out of step with the ring pointers");
 
 endmodule

@@ -154,7 +154,6 @@ module gva_payload_fifo
   logic         slot_active;
   logic [1:0]   slot_index;
   address_t     slot_base;
-  logic [127:0] slot_words;
   logic         slot_clk;
 
   assign slot_hit = slot_write_valid && (slot_write_port == PORT_ID);
@@ -166,9 +165,11 @@ module gva_payload_fifo
     .gated_clk    (slot_clk)
   );
 
+  // Only the address is captured. The engine holds slot_write_data until its
+  // next result, at least 8 cycles after the pulse, so the four words are
+  // taken from the bus while they are written.
   always_ff @(posedge slot_clk) begin
-    slot_words <= slot_write_data;
-    slot_base  <= slot_write_address;
+    slot_base <= slot_write_address;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -258,7 +259,7 @@ module gva_payload_fifo
       a_enable     = 1'b1;
       a_write      = 1'b1;
       a_address    = slot_base + address_t'(slot_index);
-      a_write_data = slot_words[32*slot_index +: 32];
+      a_write_data = slot_write_data[32*slot_index +: 32];
     end else if (buffer_count != '0) begin
       buffer_pop = 1'b1;
       a_enable   = 1'b1;
@@ -349,6 +350,21 @@ module gva_payload_fifo
   assert property (@(posedge clk) disable iff (!checking)
     !(word_accepted && (buffer_count == 2'd2) && !buffer_pop))
     else $error("payload FIFO %0d: write buffer overflow", PORT);
+
+  // Parity of the slot words at the pulse, to check that the engine holds them
+  logic slot_parity;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_parity <= 1'b0;
+    end else if (slot_hit) begin
+      slot_parity <= ^slot_write_data;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!checking)
+    !(slot_active && ((^slot_write_data) != slot_parity)))
+    else $error("payload FIFO %0d: slot words changed while being written", PORT);
 
   assert property (@(posedge clk) disable iff (!checking)
     !(request.load && (credits != '0)))
