@@ -12,6 +12,7 @@
     "rtl/gva_payload_fifo.sv",
     "rtl/gva_header_queue.sv",
     "rtl/gva_arbiter.sv",
+    "rtl/gva_engine_window.sv",
     "rtl/gva_engine.sv",
     "rtl/gva_packer.sv",
     "rtl/gva_desc_out.sv",

@@ -294,10 +294,11 @@ applies):
     and P for another packet.
 
 After an accepted packet the window moves forward over every full word at its
-start, up to four words, and those words are cleared. The first missing packet
-is then the lowest packet ID at or above the old BASE*64 whose bit is clear.
-If TRAILER is set and the first missing packet lies above LAST, the block
-completes: a COMPLETE event is sent with RECEIVED, and DONE is set.
+start, up to four words, and those words are cleared. If TRAILER is set and
+RECEIVED equals LAST + 1, every packet of the block has been accepted and the
+block completes: a COMPLETE event is sent with RECEIVED, and DONE is set. A
+block with a packet that a forced advance skipped can therefore not complete,
+and it is reported by its CLOSE.
 
 Every discarded header is counted in DISCARDS. A discarded header can still
 carry the CLOSE of rule 4. A camera that restarts its block count must have

@@ -337,6 +337,7 @@ module gva
   gva_engine u_engine (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .bist_rst_n          (bist_rst_n),
     .core_ready          (core_ready),
     .grant_valid         (grant_valid),
     .grant_host          (grant_host),
@@ -353,7 +354,8 @@ module gva
     .host_data           (host_data),
     .events              (engine_events),
     .bist_command        (bist_command),
-    .bist_fail           (table_bist_fail)
+    .bist_fail           (table_bist_fail),
+    .scan_en             (scan_en)
   );
 
   // ---------------------------------------------------------------------------
