@@ -279,7 +279,7 @@ Block check:
 Packet check, in the current or just opened block (the first rule that holds
 applies):
 
-5. P of 2^20 or more: discarded.
+5. P of 2^20 - 1 or more: discarded, so that BASE and RECEIVED never wrap.
 6. DONE set: discarded.
 7. TRAILER set and P greater than LAST: discarded.
 8. A trailer with P below LAST: discarded.
@@ -302,8 +302,11 @@ and it is reported by its CLOSE.
 
 Every discarded header is counted in DISCARDS. A discarded header can still
 carry the CLOSE of rule 4. A camera that restarts its block count must have
-its stream cleared by STREAM_CLEAR first, because a restart to a block ID
-from 1 to 16 below the current one is taken as stale.
+its stream cleared by STREAM_CLEAR first, and after the last packet of the old
+count has arrived, because a restart to the current block ID joins the old
+block and a restart to a block ID from 1 to 16 below it is taken as stale. In
+the same way a packet that arrives more than 16 blocks late is taken as a new
+block.
 
 5 Descriptors and payload
 =========================

@@ -428,6 +428,7 @@ module gva_engine
   // Stale block and packet discards; all but the range check need the current block
   assign drop_now = (context_word.active & block_stale)
                   | (|job_header.packet_id[31:20])
+                  | (&job_header.packet_id[19:0])
                   | (current_block & context_word.done)
                   | (current_block & context_word.trailer_seen & id_above_last)
                   | (current_block & is_trailer & id_below_last)
