@@ -1,0 +1,93 @@
+# ==============================================================================
+# Makefile: synthesis and layout stages of gva
+# ==============================================================================
+
+include tools/tools.mk
+
+DESIGN  ?= design.json
+RESULTS ?= build/gva
+THREADS := 4
+
+export GVA_RESULTS := $(abspath $(RESULTS))
+export GVA_THREADS := $(THREADS)
+
+RTL_FILES   := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(DESIGN))
+CONSTRAINTS := constraints/gva_func.sdc constraints/gva_common.tcl
+FLOW_COMMON := flow/settings.tcl $(CONSTRAINTS)
+LOGS        := $(RESULTS)/logs
+OPENROAD    ?= openroad
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place check-floorplan clean FORCE
+
+all: place
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stage reruns when the hash of its inputs changes, whatever the files' dates:
+# the stamp is rewritten only when its content differs.
+define stamp
+	@mkdir -p $(dir $@) $(LOGS)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+synth: $(RESULTS)/1_synth.v
+
+$(RESULTS)/1_synth.hash: FORCE
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(CONSTRAINTS),$(SYNTH_VERSION))
+
+$(RESULTS)/1_synth.v: $(RESULTS)/1_synth.hash
+	$(SYNTH) $(RESULTS) $(RTL_FILES) > $(LOGS)/1_synth.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Floorplan, scan flops and power grid
+# ------------------------------------------------------------------------------
+
+floorplan: $(RESULTS)/2_3_pdn.odb
+
+$(RESULTS)/2_1_floorplan.hash: $(RESULTS)/1_synth.v FORCE
+	$(call stamp,$< flow/floorplan.tcl $(FLOW_COMMON),$(PNR_VERSION))
+
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/2_1_floorplan.hash
+	$(PNR) flow/floorplan.tcl > $(LOGS)/2_1_floorplan.log 2>&1
+
+$(RESULTS)/2_2_scan_swap.hash: $(RESULTS)/2_1_floorplan.odb FORCE
+	$(call stamp,$< flow/scan_swap.tcl $(FLOW_COMMON),$(PNR_VERSION))
+
+$(RESULTS)/2_2_scan_swap.odb: $(RESULTS)/2_2_scan_swap.hash
+	$(PNR) flow/scan_swap.tcl > $(LOGS)/2_2_scan_swap.log 2>&1
+
+$(RESULTS)/2_3_pdn.hash: $(RESULTS)/2_2_scan_swap.odb FORCE
+	$(call stamp,$< flow/pdn.tcl $(FLOW_COMMON),$(PNR_VERSION))
+
+$(RESULTS)/2_3_pdn.odb: $(RESULTS)/2_3_pdn.hash
+	$(PNR) flow/pdn.tcl > $(LOGS)/2_3_pdn.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.hash: $(RESULTS)/2_3_pdn.odb FORCE
+	$(call stamp,$< flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON),$(PNR_VERSION))
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_place.hash
+	$(PNR) flow/place.tcl > $(LOGS)/3_place.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+check-floorplan: $(RESULTS)/3_place.odb
+	GVA_DEF=$(RESULTS)/3_place.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(RESULTS)

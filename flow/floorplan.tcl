@@ -1,0 +1,217 @@
+# ==============================================================================
+# floorplan.tcl: outline, macro columns and pins
+# ==============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $fifo_lef
+read_lef $table_lef
+read_liberty $cell_lib
+read_liberty $fifo_lib
+read_liberty $table_lib
+read_verilog $results_dir/1_synth.v
+link_design gva
+read_constraints
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Synthesis buffers go, since placement and repair build their own trees from the real distances.
+set synthesis_buffers {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        lappend synthesis_buffers $inst
+    }
+}
+puts "Removing [llength $synthesis_buffers] synthesis buffers"
+if {[llength $synthesis_buffers]} {
+    remove_buffers {*}$synthesis_buffers
+}
+
+# The macros' tied pins (bit masks, delay selects, idle BIST inputs) get a tie cell each, so no tie net needs buffers.
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+
+# ------------------------------------------------------------------------------
+# Macros by master and instance name
+# ------------------------------------------------------------------------------
+
+set db [ord::get_db]
+set macro_area 0.0
+set cell_area  0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set twin [$db findMaster [string map {sg13g2_df sg13g2_sdf} [$master getName]]]
+        if {$twin ne "NULL"} { set master $twin }
+        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        continue
+    }
+    set name [$inst getName]
+    set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master getName] eq $fifo_master && [regexp {g_port\\?\[(\d+)\\?\].*u_fifo.*u_ram} $name -> port]} {
+        set fifo($port) $inst
+    } elseif {[$master getName] eq $table_master
+              && [regexp {u_engine.*(u_match_ram[01]|u_ctx_ram_lo|u_ctx_ram_hi|u_bitmap_ram[0-3])} $name -> role]} {
+        set table($role) $inst
+    } else {
+        error "macro $name ([$master getName]) has no place in the floorplan"
+    }
+}
+if {[array size fifo] != 8 || [array size table] != 8} {
+    error "expected 8 payload FIFO and 8 table macros, found [array size fifo] and [array size table]"
+}
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Until RTL freeze the outline follows the netlist: its cells with scan flops in place of plain ones, and
+# the share that placement repair, the clock tree and hold repair add. At freeze the outline is fixed.
+set layout_growth      1.20
+set target_utilization 0.54
+
+set planned_cell_area [expr {$cell_area * $layout_growth}]
+set core_area   [expr {($macro_area + $planned_cell_area) / $target_utilization}]
+set core_rows   [expr {int(ceil(sqrt(2.0 * $core_area) / $row_height))}]
+set core_sites  [expr {int(ceil(sqrt($core_area / 2.0) / $site_width))}]
+
+# Margins of whole track pitches (0.48 across, 0.42 up) and whole rows keep tracks and rows on the cells' grid.
+set margin_x 10.08
+set margin_y 11.34
+
+set core_w [expr {$core_sites * $site_width}]
+set core_h [expr {$core_rows * $row_height}]
+initialize_floorplan -site $site_name \
+    -die_area  [list 0 0 [expr {$core_w + 2 * $margin_x}] [expr {$core_h + 2 * $margin_y}]] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_w}] [expr {$margin_y + $core_h}]]
+
+set core     [$block getCoreArea]
+set core_lx  [expr {[$core xMin] / double($dbu)}]
+set core_ly  [expr {[$core yMin] / double($dbu)}]
+set core_ux  [expr {[$core xMax] / double($dbu)}]
+set core_uy  [expr {[$core yMax] / double($dbu)}]
+set die      [$block getDieArea]
+set die_w    [expr {[$die dx] / double($dbu)}]
+set die_h    [expr {[$die dy] / double($dbu)}]
+puts [format "Core %.2f x %.2f um, die %.2f x %.2f um, macros %.0f um2, cells with scan %.0f um2, planned %.0f um2" \
+          [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] $die_w $die_h $macro_area $cell_area $planned_cell_area]
+
+# ------------------------------------------------------------------------------
+# Tracks
+# ------------------------------------------------------------------------------
+
+# The cells' pins lie on a 0.48 by 0.42 grid, which the kit's layer pitches miss.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+# ------------------------------------------------------------------------------
+# Macro columns
+# ------------------------------------------------------------------------------
+
+# Positions are rounded down onto the site and row grid of the core, so channels only grow.
+proc snap {value origin step} {
+    expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}
+}
+
+proc place_ram {inst x y orient} {
+    global core_lx core_ly site_width row_height
+    set x [snap $x $core_lx $site_width]
+    set y [snap $y $core_ly $row_height]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    return $y
+}
+
+set fifo_w    [expr {[[$fifo(0) getMaster] getWidth] / double($dbu)}]
+set fifo_h    [expr {[[$fifo(0) getMaster] getHeight] / double($dbu)}]
+set table_w   [expr {[[$table(u_match_ram0) getMaster] getWidth] / double($dbu)}]
+set table_h   [expr {[[$table(u_match_ram0) getMaster] getHeight] / double($dbu)}]
+
+set central_column [expr {$core_ux - $core_lx - $fifo_w - $table_w - 2 * $macro_halo}]
+if {$central_column < 120.0} {
+    error [format "central column of %.1f um is too narrow for the FIFO read bus" $central_column]
+}
+
+# Payload FIFOs at the west edge, ports 0 to 7 from north to south, in pairs that face a shared channel.
+# The gap between pairs 1 and 2 is wider, for the clock trunk from the west pin.
+set fifo_channel   250.0
+set fifo_pair_gap  [expr {2 * $macro_halo}]
+set clock_gap      80.0
+set fifo_pair_h    [expr {2 * $fifo_h + $fifo_channel}]
+set fifo_column_h  [expr {4 * $fifo_pair_h + 2 * $fifo_pair_gap + $clock_gap}]
+set fifo_top       [expr {($core_ly + $core_uy + $fifo_column_h) / 2}]
+
+set y $fifo_top
+for {set pair 0} {$pair < 4} {incr pair} {
+    set upper [expr {2 * $pair}]
+    set lower [expr {2 * $pair + 1}]
+    set upper_y [place_ram $fifo($upper) $core_lx [expr {$y - $fifo_h}] R0]
+    set lower_y [place_ram $fifo($lower) $core_lx [expr {$upper_y - $fifo_channel - $fifo_h}] MX]
+    set channel_top($pair)    $upper_y
+    set channel_bottom($pair) [expr {$lower_y + $fifo_h}]
+    set y [expr {$lower_y - ($pair == 1 ? $clock_gap : $fifo_pair_gap)}]
+}
+
+# Engine tables at the east edge, centred on the die's height: match, context and the two bitmap pairs.
+set table_channel  100.0
+set table_pair_gap [expr {2 * $macro_halo}]
+set table_pair_h   [expr {2 * $table_h + $table_channel}]
+set table_column_h [expr {4 * $table_pair_h + 3 * $table_pair_gap}]
+set table_top      [expr {($core_ly + $core_uy + $table_column_h) / 2}]
+set table_x        [expr {$core_ux - $table_w}]
+
+set y $table_top
+foreach {upper lower} {u_match_ram0 u_match_ram1 u_ctx_ram_lo u_ctx_ram_hi
+                       u_bitmap_ram0 u_bitmap_ram1 u_bitmap_ram2 u_bitmap_ram3} {
+    set upper_y [place_ram $table($upper) $table_x [expr {$y - $table_h}] R0]
+    set lower_y [place_ram $table($lower) $table_x [expr {$upper_y - $table_channel - $table_h}] MX]
+    set y [expr {$lower_y - $table_pair_gap}]
+}
+set table_bottom $lower_y
+
+# No rows within the halo, so that no cell comes near a macro's edge.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+proc port_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports $pattern] { lappend names [get_full_name $port] }
+    }
+    return $names
+}
+
+set pin_edge_keepout 20.0
+
+# The clock enters at the middle of the west edge, in the gap between FIFO pairs 1 and 2.
+place_pin -pin_name clk -layer $pin_layer_hor -location [list 0 [expr {$die_h / 2}]] -force_to_die_boundary
+place_pin -pin_name rst_n -layer $pin_layer_hor -location [list 0 [expr {$die_h / 2 - 10.0}]] -force_to_die_boundary
+
+# MAC ports of each FIFO pair enter at that pair's channel.
+for {set pair 0} {$pair < 4} {incr pair} {
+    set ports [port_names [list "rx[expr {2 * $pair}]_*" "rx[expr {2 * $pair + 1}]_*"]]
+    set region [format "left:%.2f-%.2f" [expr {$channel_bottom($pair) + $pin_edge_keepout}] \
+                    [expr {$channel_top($pair) - $pin_edge_keepout}]]
+    set_io_pin_constraint -pin_names $ports -region $region
+}
+
+# Payload and descriptor streams leave at the east edge, south of the engine column, where the packer sits.
+set_io_pin_constraint -pin_names [port_names {pay_* desc_*}] \
+    -region [format "right:%.2f-%.2f" [expr {$core_ly + $pin_edge_keepout}] [expr {$table_bottom - $macro_halo}]]
+
+# AXI4-Lite, its clock and reset, and the test ports enter at the north edge, over the register file.
+set_io_pin_constraint -pin_names [port_names {axil_* clk_axil rst_axil_n test_mode scan_en scan_in* scan_out* mbist_*}] \
+    -region [format "top:%.2f-%.2f" [expr {$core_lx + $fifo_w + $macro_halo}] [expr {$core_ux - $pin_edge_keepout}]]
+
+place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -corner_avoidance $pin_edge_keepout
+
+save_stage 2_1_floorplan

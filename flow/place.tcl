@@ -1,0 +1,58 @@
+# ==============================================================================
+# place.tcl: global placement, scan chains, repair and legal placement
+# ==============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+load_design 2_3_pdn
+set_layer_values
+
+# Metal2 and Metal3 carry most pin access, so global routing counts less of them.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
+
+# The cells fill about a third of the room between the macros; a higher target keeps related logic close.
+set place_density 0.60
+
+# ------------------------------------------------------------------------------
+# Global placement and scan chains
+# ------------------------------------------------------------------------------
+
+# The first pass places by wire length alone, since the scan data pins are still open.
+global_placement -density $place_density
+
+source [file join $flow_dir scan_stitch.tcl]
+global_connect
+
+# With the chains stitched every endpoint is timed, so the second pass weights nets by slack.
+global_placement -incremental -timing_driven -density $place_density
+save_stage 3_1_global_place
+
+# ------------------------------------------------------------------------------
+# Repair and legal placement
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+# scan_en, test_mode and mbist_en are held by case analysis and would keep every load unbuffered without
+# -case_ports. The Liberty limit of 2.5 ns lets a one-fold gate drive half a millimetre, so repair keeps
+# 60% of it in hand and no edge is slower than 1 ns.
+repair_design -case_ports -slew_margin 60
+
+detailed_placement
+check_placement
+check_power_grid -net VDD
+check_power_grid -net VSS
+require_constrained
+save_stage 3_place
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+write_timing_summary 3_place
+report_design_area
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $results_dir/reports/3_place_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $results_dir/reports/3_place_paths.txt

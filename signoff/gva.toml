@@ -1,0 +1,112 @@
+# ==============================================================================
+# gva.toml: sign-off configuration of the gva level
+# ==============================================================================
+
+include = "signoff/gva.limits.toml"
+design  = "design.json"
+patience = 3
+
+related_clocks = [["clk", "clk_axil"]]
+
+[files]
+synth = "build/gva/1_synth.v"
+def   = "build/gva/6_final.def"
+gds   = "build/gva/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func", "shift", "mbist"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name       = ["mbist_done", "mbist_fail"]
+modes      = ["mbist"]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name      = ["rx*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name      = ["pay_*", "desc_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["axil_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 7.2]
+output_ns = [0.0, 7.2]
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/gva_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gva_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/gva_mbist.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Scan and test
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by placement after the first global placement"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "rst_axil_n"]
+modes  = ["func", "mbist"]
+reason = "asynchronous resets, released through gva_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["mbist_en"]
+reason = "tester pin, brought in through gva_sync_bit"
+
+[[crossing]]
+scheme = "static"
+from   = ["test_mode", "scan_en"]
+modes  = ["func", "mbist"]
+reason = "held by case analysis outside scan test"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+mode     = "func"
