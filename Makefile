@@ -3,6 +3,9 @@
 # ==============================================================================
 
 include tools/tools.mk
+.DEFAULT_GOAL := all
+include scripts/checks.mk
+include model/model.mk
 
 DESIGN  ?= design.json
 RESULTS ?= build/gva
@@ -16,9 +19,13 @@ CONSTRAINTS := constraints/gva_func.sdc constraints/gva_common.tcl
 FLOW_COMMON := flow/settings.tcl $(CONSTRAINTS)
 LOGS        := $(RESULTS)/logs
 OPENROAD    ?= openroad
+PYTHON_EXE  ?= python3
+IMAGE       := runs/layout.png
+
+export PYTHON_EXE
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place check-floorplan clean FORCE
+.PHONY: all synth floorplan place cts route eco finish image check-floorplan clean FORCE
 
 all: place
 
@@ -81,6 +88,56 @@ $(RESULTS)/3_place.hash: $(RESULTS)/2_3_pdn.odb FORCE
 
 $(RESULTS)/3_place.odb: $(RESULTS)/3_place.hash
 	$(PNR) flow/place.tcl > $(LOGS)/3_place.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.hash: $(RESULTS)/3_place.odb FORCE
+	$(call stamp,$< flow/cts.tcl $(FLOW_COMMON),$(PNR_VERSION))
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/4_cts.hash
+	$(PNR) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Routing and ECO
+# ------------------------------------------------------------------------------
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.hash: $(RESULTS)/4_cts.odb FORCE
+	$(call stamp,$< flow/route.tcl $(FLOW_COMMON),$(PNR_VERSION))
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_route.hash
+	$(PNR) flow/route.tcl > $(LOGS)/5_route.log 2>&1
+
+eco: $(RESULTS)/5_eco.odb
+
+$(RESULTS)/5_eco.hash: $(RESULTS)/5_route.odb FORCE
+	$(call stamp,$< flow/eco.tcl $(FLOW_COMMON),$(PNR_VERSION))
+
+$(RESULTS)/5_eco.odb: $(RESULTS)/5_eco.hash
+	$(PNR) flow/eco.tcl > $(LOGS)/5_eco.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Final layout and picture
+# ------------------------------------------------------------------------------
+
+finish: $(RESULTS)/6_final.odb
+
+$(RESULTS)/6_final.hash: $(RESULTS)/5_eco.odb FORCE
+	$(call stamp,$< flow/finish.tcl flow/stream_gds.py $(FLOW_COMMON),$(PNR_VERSION))
+
+$(RESULTS)/6_final.odb: $(RESULTS)/6_final.hash
+	$(PNR) flow/finish.tcl > $(LOGS)/6_final.log 2>&1
+
+image: $(IMAGE)
+
+$(IMAGE): $(RESULTS)/6_final.odb scripts/layout_image.tcl
+	GVA_DEF=$(RESULTS)/6_final.def GVA_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -exit scripts/layout_image.tcl > $(LOGS)/layout_image.log 2>&1
 
 # ------------------------------------------------------------------------------
 # Checks

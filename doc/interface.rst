@@ -350,7 +350,17 @@ gives the three kinds.
    second     63:0       block ID (for close: the closed block)
    ========== ========== ===================================================
 
-5.3 Event order
+5.3 Latency
+-----------
+
+The header of an admitted frame is at the head of its queue in the seventh
+cycle after the clk edge that accepts the frame's last byte. The parser waits
+that long for the last payload word to be written and for the FIFO to report
+that it fitted. With the engine and the packer idle, the first beat of the
+frame's first descriptor is valid on desc_* 13 cycles after its header
+reached the queue head, so 20 cycles after that edge.
+
+5.4 Event order
 ---------------
 
 A CLOSE leaves before the first placement of the packet that caused it, and
@@ -467,7 +477,7 @@ Each reset's rule holds while it is asserted, and the core is ready when
 7.4 Memory BIST
 ---------------
 
-While mbist_en is high the core is held in reset, no port is ready, and a
+From the fifth clk edge after mbist_en rises the core is held in reset, no port is ready, and a
 March C- test runs over all 16 SRAM macros (both ports of each payload FIFO).
 mbist_done rises when the test has ended and stays high with mbist_fail while
 mbist_en is high. mbist_fail is high if any read returned a wrong word. Both

@@ -5,7 +5,7 @@
 module gva
   import gva_pkg::*;
 #(
-  parameter int HDR_DEPTH = 2
+  parameter int HDR_DEPTH = 1
 ) (
   // Clocks and resets
   input  logic        clk,
@@ -426,6 +426,7 @@ module gva
   gva_axil_slave u_axil (
     .clk_axil            (clk_axil),
     .rst_axil_n          (axil_rst_n),
+    .core_rst_n          (core_rst_n),
     .core_ready          (core_ready),
     .axil_awaddr         (axil_awaddr),
     .axil_awvalid        (axil_awvalid),

@@ -7,6 +7,7 @@ module gva_axil_slave
 (
   input  logic        clk_axil,
   input  logic        rst_axil_n,
+  input  logic        core_rst_n,
   input  logic        core_ready,
   input  logic [11:0] axil_awaddr,
   input  logic        axil_awvalid,
@@ -49,12 +50,16 @@ module gva_axil_slave
   // Core readiness
   // ---------------------------------------------------------------------------
 
-  // core_ready falls asynchronously with the core reset
+  // The core reset clears the synchronizer at once, so that no access is
+  // accepted in the cycles that core_ready would take to come through it
   logic core_ready_seen;
+  logic core_ready_rst_n;
+
+  assign core_ready_rst_n = rst_axil_n & core_rst_n;
 
   gva_sync_bit u_core_ready_sync (
     .clk    (clk_axil),
-    .rst_n  (rst_axil_n),
+    .rst_n  (core_ready_rst_n),
     .d      (core_ready),
     .q      (core_ready_seen)
   );
