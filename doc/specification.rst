@@ -43,44 +43,45 @@ domain, and a March C- controller tests all 16 macros while mbist_en is high.
 2 Units
 =======
 
-Table 1 lists the units, one module per file, with the size of one instance.
-The sizes are estimates made from the register content of each unit, and
-they will be replaced by the first synthesis count. Cells include flip-flops.
+Table 1 lists the units, one module per file, with the registers of all
+instances together as counted by the first synthesis at HDR_DEPTH = 1
+(runs 1 and 2 of the run records). The wrappers' registers are counted with
+the unit that holds them.
 
 .. table:: Table 1. Units
 
-   ================ ===== ======================================================= ====== =====
-   Module           Count Function                                                Cells  Flops
-   ================ ===== ======================================================= ====== =====
-   gva_rx_parser    8     header checks, GVSP extraction, word packing, commit    1,100  260
-   gva_payload_fifo 8     pointers, port A priority, slot writes, read requests   550    240
-                          and the read register in the central column
-   gva_fifo_ram     8     2P macro, read registers, BIST compare stage            180    90
-   gva_header_queue 8     HDR_DEPTH entries of 176 bits (HDR_DEPTH = 2)           550    355
-   gva_arbiter      1     round robin over 8 queue heads and the host             1,200  30
-   gva_engine       1     match, context and bitmap stages, sweep, host           5,500  1,250
-                          operations, events
-   gva_table_ram    8     1P macro, read register, BIST compare stage             200    90
-   gva_packer       1     segment scheduler, read-ahead, bypass, 64-bit packing   4,000  1,500
-   gva_desc_out     1     descriptor FIFO of 16 beats and skid buffer             1,700  1,170
-   gva_axil_slave   1     AXI4-Lite protocol in clk_axil                          500    150
-   gva_regs         1     configuration, table operations, read answers           1,200  220
-   gva_counters     1     40 counters of 32 bits and their registered read mux    4,800  1,550
-   gva_mbist        1     March C- controller                                     300    40
-   gva_clock_gate   150   sg13g2_slgcp_1 with test enable                         1      0
-   gva_reset_sync   3     reset synchronizer with test bypass and BIST hold       4      3
-   gva_sync_bit     2     two-stage synchronizer                                  2      2
-   ================ ===== ======================================================= ====== =====
+   ================ ===== ======================================================= =========
+   Module           Count Function                                                Registers
+   ================ ===== ======================================================= =========
+   gva_rx_parser    8     header checks, GVSP extraction, word packing, commit    2,368
+   gva_payload_fifo 8     pointers, port A priority, slot writes, reads, and      2,504
+                          gva_fifo_ram (2P macro, read registers, BIST compare)
+   gva_header_queue 8     HDR_DEPTH entries of 176 bits                           1,424
+   gva_arbiter      1     round robin over 8 queue heads and the host             275
+   gva_engine       1     match, context and bitmap stages, sweep, host           1,594
+                          operations, and 8 gva_table_ram (1P macro, read
+                          register, BIST compare)
+   gva_packer       1     segment scheduler, 32-word read-ahead, bypass, 64-bit   3,744
+                          packing
+   gva_desc_out     1     descriptor FIFO of 8 beats and skid buffer              665
+   gva_axil_slave   1     AXI4-Lite protocol in clk_axil                          114
+   gva_regs         1     configuration, table operations, read answers           205
+   gva_counters     1     40 counters of 32 bits and their registered read mux    1,549
+   gva_mbist        1     March C- controller                                     40
+   gva_clock_gate   184   sg13g2_slgcp_1 with test enable                         0
+   gva_reset_sync   3     reset synchronizer with test bypass and BIST hold       9
+   gva_sync_bit     4     two-stage synchronizer                                  8
+   ================ ===== ======================================================= =========
 
-The block totals about 40,000 cells and 14,200 flip-flops at HDR_DEPTH = 2,
-and about 37,200 cells and 12,800 flip-flops at HDR_DEPTH = 1. Layout adds
-about 2,000 drivers in each of the clock and scan_en trees and 1,300 to 2,000
-hold delay cells at the SRAM inputs (section 11). This is above the planned
-32,000 cells. HDR_DEPTH is set from the first synthesis count to the depth
-nearest 32,000 cells among those at which the workload run loses no frame,
-and where the count still differs from 32,000 the planned size is corrected
-here rather than padding or cutting the design. Section 7.3 shows that one
-entry already covers the wait for a grant.
+The block has 49,648 cells and 14,493 registers after synthesis at
+HDR_DEPTH = 1, against a planned 32,000 cells. The difference lies in the
+units: the read-ahead ring alone holds 1,024 registers (a 16-word ring gave
+7.37 bytes per cycle, below the 8 that the payload stream needs), and every
+parser, FIFO controller and queue entry is repeated eight times. The planned
+size is therefore corrected to the measured one, and the design is neither
+padded nor cut. HDR_DEPTH is 1, the depth nearest the planned size among those
+at which the workload run loses no frame (section 7.3). Layout adds the clock
+and scan_en trees and the hold delay cells at the SRAM inputs (section 11).
 
 3 Receive path and payload FIFO
 ===============================
@@ -188,8 +189,7 @@ macro output in the cycle in which it appears.
          forced window base, stream to all four bitmap banks
    6     four bitmap words registered
    7     duplicate test, set bit, full-word test of all four words,
-         advance over all consecutive full words, first missing
-         packet, completion
+         advance over all consecutive full words, completion
    8     context and bitmap write-back, command to the packer, slot   STREAM_CLEAR write,
          write to the FIFO, events to the counters                    result to the registers
    ===== ============================================================ ==========================
@@ -202,11 +202,13 @@ in cycle 8 for writes (cycle 1 for the match ways), so two slots do not meet
 on a macro. A host operation takes a separate slot, and the order of headers
 and host operations at the engine is their grant order.
 
-The update of cycle 7 fits in one cycle when the four leading-run encoders
-and the four full-word tests work in parallel on the words with the new bit
-set, and the completion test is made for each possible advance of 0 to 4
-words and then selected. Cycle 5 computes the forced window base and the mask
-of banks to clear, so cycle 7 only applies it.
+The update of cycle 7 fits in one cycle because the four full-word tests
+work in parallel on the words with the new bit set, and the advance is the
+number of full words in a row from the base bank. Completion needs no search
+of the window: accepted packet IDs are distinct and none lies above LAST once
+the trailer is in, so the block is whole when RECEIVED reaches LAST + 1, and
+cycle 6 registers that comparison. Cycle 5 computes the forced window base
+and the mask of banks to clear, so cycle 7 only applies it.
 
 4.2 Context and window
 ----------------------
@@ -218,14 +220,15 @@ RECEIVED) in the low half and the block ID in the high half. The window holds th
 the bit, so all four banks are read at the stream's address, and a window
 advance or a forced advance clears the leaving words in the same write. The
 decision rules, the stale distance of 16 and the completion test are those of
-section 4.3 of the interface specification. Packet IDs of 2\ :sup:`20` or more
-are discarded, which keeps LAST, RECEIVED and the missing count within 20
-bits.
+section 4.3 of the interface specification. Packet IDs of 2\ :sup:`20` - 1
+or more are discarded, which keeps BASE within 14 bits and LAST, RECEIVED
+and the missing count within 20 bits.
 
 Two of these rules follow from cases that failed in earlier forms. A forced
 advance keeps the block open, and the packets that it skips are counted as
 missing when the block is closed, so one lost packet does not close a long
-block while most of it is still arriving. A camera that restarts its block
+block while most of it is still arriving. Such a block cannot complete,
+because its count stays below LAST + 1, and its CLOSE reports the loss. A camera that restarts its block
 count needs STREAM_CLEAR, which software issues before the restart, because a
 restart to a block ID 1 to 16 below the current one is stale.
 
@@ -354,16 +357,16 @@ each of the eight other requesters (seven ports and the host), 8 x 8 = 64
 cycles. Two frame ends on one port are at least 86 byte times apart (a frame
 with no payload), so with the engine enabled a header is granted before the
 next header of its port arrives, and HDR_DEPTH = 1 loses no frame. A deeper
-queue only holds a longer backlog while ENGINE_EN is 0. The planned depth of 2
-stands until the first synthesis count applies the rule of section 2.
+queue only holds a longer backlog while ENGINE_EN is 0. HDR_DEPTH is
+therefore 1.
 
 7.4 Header latency
 ------------------
 
-Table 5 gives the budget from a header at its queue head, with the engine
-idle, to its first placement beat on desc_tdata.
+Table 5 gives the path from a header at its queue head, with the engine
+and packer idle, to its first placement beat on desc_tdata.
 
-.. table:: Table 5. Header latency budget
+.. table:: Table 5. Header latency
 
    ============================================================== ====== ======
    Step                                                           Cycles Cycle
@@ -371,17 +374,21 @@ idle, to its first placement beat on desc_tdata.
    header at the queue head                                                -1
    arbiter grant, header registered by the engine                 1      0
    engine cycles 1 to 8, command out                              8      8
-   packer takes the command by bypass                             1      9
-   first placement beat into ``gva_desc_out``                     1      10
-   descriptor FIFO and skid buffer to desc_tdata                  1      11
-   total                                                          12
+   packer registers the command (bypass)                          1      9
+   port choice registered                                         1      10
+   placement built and pushed into ``gva_desc_out``               1      11
+   skid buffer to desc_tdata                                      1      12
+   total                                                          13
    ============================================================== ====== ======
 
-This leaves one cycle of the limit in Table 6. Without the bypass the slot
-words would be written in cycles 9 to 12 and read back with a latency of 4
-cycles, which would exceed the limit. The bypass does not apply while the
-packer is busy, and the latency then includes the wait for the packer, which
-the limit does not cover.
+This meets the limit of 13 cycles exactly. The packer's port choice is
+registered because the round-robin pick and the 8:1 field mux did not fit
+one cycle at the slow corner. Before the queue head, the parser holds the
+header for 7 cycles after the frame's last byte until the last payload word
+is in the FIFO and the FIFO has reported that it fitted, so a frame's first
+placement leaves 20 cycles after its last byte. The bypass does not apply
+while the packer is busy, and the latency then includes the wait for the
+packer, which the limit does not cover.
 
 7.5 FIFO occupancy
 ------------------
