@@ -158,6 +158,13 @@ for {set pair 0} {$pair < 4} {incr pair} {
     set y [expr {$lower_y - ($pair == 1 ? $clock_gap : $fifo_pair_gap)}]
 }
 
+# The clock gap holds a strip of rows between two macros, whose cells could only be wired across the macros
+# or through the gap's mouth. It is kept free of cells.
+set gap_lower [$fifo(4) getBBox]
+set gap_upper [$fifo(3) getBBox]
+odb::dbBlockage_create $block [$core xMin] [$gap_lower yMax] \
+    [expr {[$gap_lower xMax] + int($macro_halo * $dbu)}] [$gap_upper yMin]
+
 # Engine tables at the east edge, centred on the die's height: match, context and the two bitmap pairs.
 set table_channel  100.0
 set table_pair_gap [expr {2 * $macro_halo}]

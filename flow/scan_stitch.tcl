@@ -103,7 +103,8 @@ foreach clock {clk clk_axil} {
     foreach inst [dict get $flops $clock] {
         lappend keyed [list {*}[placement_key $inst [expr {$band_height * $dbu}]] $inst]
     }
-    set ordered [lmap item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] { lindex $item 2 }]
+    # lsort keeps the order of equal keys, so the outer sort, by band, is the main key.
+    set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
     set pieces [dict get $chain_count $clock]
     set length [expr {int(ceil([llength $ordered] / double($pieces)))}]
 

@@ -26,6 +26,14 @@ set cell_lib  $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set fifo_lib  $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 set table_lib $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
+set fast_cell_lib  $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set fast_fifo_lib  $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+set fast_table_lib $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+
+set fifo_gds  $kit/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+set table_gds $kit/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+set cell_gds  $platform/gds/sg13g2_stdcell.gds
+
 set fifo_master  RM_IHPSG13_2P_512x32_c2_bm_bist
 set table_master RM_IHPSG13_1P_256x64_c2_bm_bist
 
@@ -64,6 +72,16 @@ proc load_design {stage} {
     read_constraints
 }
 
+# From the clock tree on, hold is repaired at both corners, since the SRAM hold times bind at each.
+proc load_corners {stage} {
+    global cell_lib fifo_lib table_lib fast_cell_lib fast_fifo_lib fast_table_lib results_dir
+    define_corners slow fast
+    foreach lib [list $cell_lib $fifo_lib $table_lib] { read_liberty -corner slow $lib }
+    foreach lib [list $fast_cell_lib $fast_fifo_lib $fast_table_lib] { read_liberty -corner fast $lib }
+    read_db $results_dir/$stage.odb
+    read_constraints
+}
+
 # Every name in the constraints must match something in the design.
 proc read_constraints {} {
     global sdc_file
@@ -74,9 +92,22 @@ proc read_constraints {} {
     }
 }
 
-# No input without a delay, no endpoint without a check, no unclocked register.
+# No input without a delay, no endpoint without a check, no unclocked register. An input port that drives
+# nothing (the low address bits of AXI4-Lite) is listed as an unconstrained endpoint once a reference pin
+# sets its delay, and is let pass.
 proc require_constrained {} {
     with_output_to_variable text { check_setup -verbose }
+    set block [ord::get_db_block]
+    set lines {}
+    foreach line [split $text \n] {
+        set name [string trim $line]
+        set bterm [expr {$name eq "" ? "NULL" : [$block findBTerm $name]}]
+        if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && ([$bterm getNet] eq "NULL" || ![llength [[$bterm getNet] getITerms]])} {
+            continue
+        }
+        lappend lines $line
+    }
+    set text [string trim [regsub -all {Warning: There are \d+ unconstrained endpoints\.\s*(?=Warning|$)} [join $lines \n] ""]]
     if {$text ne ""} {
         puts $text
         error "the constraints leave parts of the design untimed"
@@ -115,5 +146,105 @@ proc write_timing_summary {stage} {
         puts $channel [format "%8.3f  %-10s %-60s %s" [sta::time_sta_ui [$path slack]] [$path path_group_name] \
                            [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
     }
+    close $channel
+}
+
+# Worst slack, total negative slack and failing endpoints of one corner and check.
+proc corner_slack {corner path_delay} {
+    set worst ""
+    set total 0.0
+    set failing 0
+    foreach path [find_timing_paths -corner $corner -path_delay $path_delay -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+        set slack [sta::time_sta_ui [$path slack]]
+        set total [expr {$total + $slack}]
+        incr failing
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    if {$worst eq ""} {
+        set path [lindex [find_timing_paths -corner $corner -path_delay $path_delay -sort_by_slack] 0]
+        set worst [expr {$path eq "" ? 0.0 : [sta::time_sta_ui [$path slack]]}]
+    }
+    list $worst $total $failing
+}
+
+# The timer's pin of an odb instance pin. Names from odb escape some brackets and not others.
+proc sta_pin {iterm} {
+    set name [string map {\\ ""} [[$iterm getInst] getName]]
+    get_pins [string map {[ \\[ ] \\]} $name]/[[$iterm getMTerm] getName]
+}
+
+# Arrival at every register and macro clock pin, by clock and by FIFO macro with its read registers.
+proc clock_sink_arrivals {} {
+    set arrivals {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set name   [$inst getName]
+        if {[$master isBlock]} {
+            set pins {}
+            foreach iterm [$inst getITerms] {
+                if {[string match *CLK [[$iterm getMTerm] getName]]} { lappend pins [[$iterm getMTerm] getName] }
+            }
+        } elseif {[string match sg13g2_sdf* [$master getName]]} {
+            set pins CLK
+        } else {
+            continue
+        }
+        set group ""
+        if {[regexp {^g_port\\?\[(\d+)\\?\]\.u_fifo\.u_ram\.(u_macro|[ab]_read_data)} $name -> port]} { set group fifo$port }
+        foreach pin $pins {
+            set sta_pin [sta_pin [$inst findITerm $pin]]
+            set arrival [get_property $sta_pin arrival_max_rise]
+            dict lappend arrivals [get_full_name [lindex [get_property $sta_pin clocks] 0]] $arrival
+            dict lappend arrivals all $arrival
+            if {$group ne ""} { dict lappend arrivals $group $arrival }
+        }
+    }
+    return $arrivals
+}
+
+proc mean {values} {
+    set sum 0.0
+    foreach value $values { set sum [expr {$sum + $value}] }
+    expr {$sum / max(1, [llength $values])}
+}
+
+# Slack at both corners, clock arrivals, utilization and cell count of a stage.
+proc write_stage_summary {stage} {
+    global results_dir
+    file mkdir $results_dir/reports
+    set channel [open $results_dir/reports/${stage}_summary.txt w]
+
+    puts $channel [format "%-8s %10s %10s %8s %10s %10s %8s" corner "setup ns" "tns ns" failing "hold ns" "tns ns" failing]
+    foreach corner {slow fast} {
+        lassign [corner_slack $corner max] setup setup_total setup_failing
+        lassign [corner_slack $corner min] hold hold_total hold_failing
+        puts $channel [format "%-8s %10.3f %10.3f %8d %10.3f %10.3f %8d" $corner $setup $setup_total $setup_failing \
+                           $hold $hold_total $hold_failing]
+    }
+
+    puts $channel ""
+    puts $channel [format "%-10s %7s %8s %8s %8s %8s" sinks count "min ns" "mean ns" "max ns" "spread"]
+    dict for {group values} [clock_sink_arrivals] {
+        set sorted [lsort -real $values]
+        puts $channel [format "%-10s %7d %8.3f %8.3f %8.3f %8.3f" $group [llength $values] [lindex $sorted 0] \
+                           [mean $values] [lindex $sorted end] [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+    }
+
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set area  0.0
+    set cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} continue
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        if {![$master isBlock]} { incr cells }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+    puts $channel ""
+    puts $channel [format "%-22s %10.1f %%" utilization [expr {100.0 * $area / $core_area}]]
+    puts $channel [format "%-22s %10d" "standard cells" $cells]
     close $channel
 }

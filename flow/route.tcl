@@ -1,0 +1,116 @@
+# ==============================================================================
+# route.tcl: global route, repair, antennas, detailed route and fill
+# ==============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+# The tree is built, so the clocks are propagated and port budgets count from the mean arrival.
+set ::clock_tree_built 1
+load_corners 4_cts
+set_layer_values
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Layers
+# ------------------------------------------------------------------------------
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+# About 1,500 nets cross each line across the macro columns, and between the columns only Metal2, Metal4 and
+# TopMetal1 run upright. The cuts are therefore smaller than placement's, with some room kept on Metal2 and
+# Metal3 for pin access, and none on the layers above.
+set_global_routing_layer_adjustment Metal2 0.15
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.0
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+set congestion_report $results_dir/reports/5_1_congestion.rpt
+global_route -congestion_report_file $congestion_report -verbose
+
+estimate_parasitics -global_routing
+write_stage_summary 5_1_global_route_before_repair
+
+# ------------------------------------------------------------------------------
+# Repair on global routes
+# ------------------------------------------------------------------------------
+
+# Repaired cells are routed again, and wires that go round crowded places can break the repair, so it runs
+# twice on fresh routes. The updates may leave a little overflow, which the count below reports.
+for {set round 0} {$round < 2} {incr round} {
+    global_route -start_incremental
+    repair_design -case_ports -slew_margin 60
+    repair_timing -setup -setup_margin 0.0
+    repair_timing -hold -hold_margin 0.1
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+    estimate_parasitics -global_routing
+}
+write_stage_summary 5_1_global_route
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+# The kit's SRAM views carry antenna areas on their pins, so the router's checks cover the nets into them.
+global_route -start_incremental
+repair_antennas sg13g2_antennanp -ratio_margin 30
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+check_antennas -report_file $results_dir/reports/5_1_antenna.rpt
+
+global_connect
+check_placement
+save_stage 5_1_global_route
+
+# ------------------------------------------------------------------------------
+# Gate
+# ------------------------------------------------------------------------------
+
+# Detailed routing takes most of the run, so it starts only with setup and hold near closure and with no
+# more overflow than a few tracks on scattered gcell edges, which the detailed router clears.
+set channel [open $congestion_report]
+set overflow 0
+foreach {match tracks} [regexp -all -inline {congestion:(\d+)} [read $channel]] { incr overflow $tracks }
+close $channel
+puts "Global route leaves $overflow tracks of overflow"
+if {$overflow > 5000} {
+    error "global route leaves $overflow tracks of overflow; detailed routing not started"
+}
+set worst_setup [lindex [corner_slack slow max] 0]
+set worst_hold  [expr {min([lindex [corner_slack slow min] 0], [lindex [corner_slack fast min] 0])}]
+if {$worst_setup < -0.15 || $worst_hold < -0.05} {
+    error [format "global route misses timing (setup %.3f ns, hold %.3f ns); detailed routing not started" \
+               $worst_setup $worst_hold]
+}
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+detailed_route -output_drc $results_dir/reports/5_route_drc.rpt \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+# Plain fill only: the decap cells break rule M1.b of the kit's deck.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+save_stage 5_route
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+write_stage_summary 5_route
+check_antennas -report_file $results_dir/reports/5_route_antenna.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $results_dir/reports/5_route_paths.txt
+report_checks -path_delay min -group_path_count 5 >> $results_dir/reports/5_route_paths.txt
