@@ -37,8 +37,9 @@ foreach port [lsort -integer [array names group_pins]] {
         lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
         $iterm disconnect
     }
+    # The driver and its net get different names, since a netlist may not hold a cell and a net of one name.
     set name clk_fifo_$port
-    set inst [odb::dbInst_create $block $group_cell $name]
+    set inst [odb::dbInst_create $block $group_cell ${name}_driver]
     $inst setLocation [expr {int([mean $xs])}] [expr {int([mean $ys])}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $clock_net
@@ -110,7 +111,7 @@ for {set round 0} {$round < 6} {incr round} {
                     $gap > 0.12 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
     set axil_net [[$block findBTerm clk_axil] getNet]
     lappend pads [insert_buffer -buffer_cell $cell -net [$axil_net getName] -location [list $pad_x $pad_y] \
-                      -buffer_name clk_axil_pad -net_name clk_axil_pad]
+                      -buffer_name clk_axil_pad_buffer -net_name clk_axil_pad]
     estimate_parasitics -placement
 }
 
@@ -135,7 +136,7 @@ for {set round 0} {$round < 3} {incr round} {
             set x [mean [lmap box $boxes { expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu} }]]
             set y [mean [lmap box $boxes { expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu} }]]
             lappend pads [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [lmap iterm $iterms { sta_pin $iterm }] \
-                              -location [list $x $y] -buffer_name clk_fifo_${port}_late -net_name clk_fifo_${port}_late]
+                              -location [list $x $y] -buffer_name clk_fifo_${port}_late_buffer -net_name clk_fifo_${port}_late]
             incr added
         }
     }
