@@ -6,6 +6,7 @@ include tools/tools.mk
 .DEFAULT_GOAL := all
 include scripts/checks.mk
 include model/model.mk
+include scripts/ci.mk
 
 DESIGN  ?= design.json
 RESULTS ?= build/gva
@@ -25,7 +26,7 @@ IMAGE       := runs/layout.png
 export PYTHON_EXE
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route eco finish image check-floorplan clean FORCE
+.PHONY: all synth floorplan place cts route eco finish views image check-floorplan clean FORCE
 
 all: place
 
@@ -132,6 +133,18 @@ $(RESULTS)/6_final.hash: $(RESULTS)/5_eco.odb FORCE
 
 $(RESULTS)/6_final.odb: $(RESULTS)/6_final.hash
 	$(PNR) flow/finish.tcl > $(LOGS)/6_final.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+VIEW_CORNERS := slow typ fast
+
+views: $(VIEW_CORNERS:%=$(RESULTS)/gva_%.lib)
+
+# One session a corner, so that no view takes another corner's delays.
+$(RESULTS)/gva_%.lib: $(RESULTS)/6_final.odb flow/views.tcl $(FLOW_COMMON)
+	GVA_VIEW_CORNER=$* $(PNR) flow/views.tcl > $(LOGS)/views_$*.log 2>&1
 
 image: $(IMAGE)
 

@@ -33,7 +33,10 @@ set_case_analysis $mbist_en_value  [get_ports mbist_en]
 # Drivers, loads and design rules
 # ------------------------------------------------------------------------------
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The chip's timing views leave the drivers out, since the chip's own cells drive the pins.
+if {![info exists ::gva_timing_view]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 set_max_fanout 8 [current_design]
