@@ -8,10 +8,13 @@ patience = 3
 
 related_clocks = [["clk", "clk_axil"]]
 
+[vars]
+results = "build/gva"
+
 [files]
-synth = "build/gva/1_synth.v"
-def   = "build/gva/6_final.def"
-gds   = "build/gva/6_final.gds"
+synth = "$results/1_synth.v"
+def   = "$results/6_final.def"
+gds   = "$results/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Port budgets beyond the specification's
@@ -110,3 +113,17 @@ reason = "held by case analysis outside scan test"
 [power]
 workload = "test=workload"
 mode     = "func"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of a response is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
+reason = "registers are word aligned and address bits 1:0 are ignored, as the interface specifies"

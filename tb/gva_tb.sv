@@ -1,0 +1,2059 @@
+// =============================================================================
+// gva_tb.sv: self-checking top-level testbench of the aggregator
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module gva_tb;
+  import gva_model_pkg::*;
+
+  localparam bit [1:0] OKAY   = 2'd0;
+  localparam bit [1:0] SLVERR = 2'd2;
+
+  // ---------------------------------------------------------------------------
+  // Run selection
+  // ---------------------------------------------------------------------------
+
+  string        test_name;
+  int unsigned  seed;
+  random_source rng;
+  gva_model     model;
+  int           errors;
+
+  initial begin
+    test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    rng = new(seed);
+    model = new;
+    errors = 0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+
+  // Both clocks come from this one process, so every rising edge of clk_axil
+  // falls in the same time step as a rising edge of clk.
+  real    period_ns;
+  logic   clk;
+  logic   clk_axil;
+  longint cycle;
+  longint axil_cycle;
+
+  initial begin
+    period_ns = 8.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    clk_axil = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      clk_axil = ~clk_axil;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  initial cycle = 0;
+  always @(posedge clk) cycle <= cycle + 1;
+
+  initial axil_cycle = 0;
+  always @(posedge clk_axil) axil_cycle <= axil_cycle + 1;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 30) $display("ERROR: %0t ns cycle %0d: %s", $realtime, cycle, text);
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Device under test
+  // ---------------------------------------------------------------------------
+
+  logic             rst_n;
+  logic             rst_axil_n;
+  logic [7:0]       rx_tdata [PORTS];
+  logic [PORTS-1:0] rx_tvalid;
+  logic [PORTS-1:0] rx_tlast;
+  logic [PORTS-1:0] rx_tuser;
+  logic [PORTS-1:0] rx_tready;
+  logic [63:0]      pay_tdata;
+  logic [7:0]       pay_tkeep;
+  logic             pay_tlast;
+  logic             pay_tvalid;
+  logic             pay_tready;
+  logic [63:0]      desc_tdata;
+  logic             desc_tlast;
+  logic             desc_tvalid;
+  logic             desc_tready;
+  logic [11:0]      axil_awaddr;
+  logic             axil_awvalid;
+  logic             axil_awready;
+  logic [31:0]      axil_wdata;
+  logic [3:0]       axil_wstrb;
+  logic             axil_wvalid;
+  logic             axil_wready;
+  logic [1:0]       axil_bresp;
+  logic             axil_bvalid;
+  logic             axil_bready;
+  logic [11:0]      axil_araddr;
+  logic             axil_arvalid;
+  logic             axil_arready;
+  logic [31:0]      axil_rdata;
+  logic [1:0]       axil_rresp;
+  logic             axil_rvalid;
+  logic             axil_rready;
+  logic             test_mode;
+  logic             scan_en;
+  logic [15:0]      scan_in;
+  logic [15:0]      scan_out;
+  logic             mbist_en;
+  logic             mbist_done;
+  logic             mbist_fail;
+
+  gva dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .clk_axil     (clk_axil),
+    .rst_axil_n   (rst_axil_n),
+    .rx0_tdata    (rx_tdata[0]),
+    .rx0_tvalid   (rx_tvalid[0]),
+    .rx0_tlast    (rx_tlast[0]),
+    .rx0_tuser    (rx_tuser[0]),
+    .rx0_tready   (rx_tready[0]),
+    .rx1_tdata    (rx_tdata[1]),
+    .rx1_tvalid   (rx_tvalid[1]),
+    .rx1_tlast    (rx_tlast[1]),
+    .rx1_tuser    (rx_tuser[1]),
+    .rx1_tready   (rx_tready[1]),
+    .rx2_tdata    (rx_tdata[2]),
+    .rx2_tvalid   (rx_tvalid[2]),
+    .rx2_tlast    (rx_tlast[2]),
+    .rx2_tuser    (rx_tuser[2]),
+    .rx2_tready   (rx_tready[2]),
+    .rx3_tdata    (rx_tdata[3]),
+    .rx3_tvalid   (rx_tvalid[3]),
+    .rx3_tlast    (rx_tlast[3]),
+    .rx3_tuser    (rx_tuser[3]),
+    .rx3_tready   (rx_tready[3]),
+    .rx4_tdata    (rx_tdata[4]),
+    .rx4_tvalid   (rx_tvalid[4]),
+    .rx4_tlast    (rx_tlast[4]),
+    .rx4_tuser    (rx_tuser[4]),
+    .rx4_tready   (rx_tready[4]),
+    .rx5_tdata    (rx_tdata[5]),
+    .rx5_tvalid   (rx_tvalid[5]),
+    .rx5_tlast    (rx_tlast[5]),
+    .rx5_tuser    (rx_tuser[5]),
+    .rx5_tready   (rx_tready[5]),
+    .rx6_tdata    (rx_tdata[6]),
+    .rx6_tvalid   (rx_tvalid[6]),
+    .rx6_tlast    (rx_tlast[6]),
+    .rx6_tuser    (rx_tuser[6]),
+    .rx6_tready   (rx_tready[6]),
+    .rx7_tdata    (rx_tdata[7]),
+    .rx7_tvalid   (rx_tvalid[7]),
+    .rx7_tlast    (rx_tlast[7]),
+    .rx7_tuser    (rx_tuser[7]),
+    .rx7_tready   (rx_tready[7]),
+    .pay_tdata    (pay_tdata),
+    .pay_tkeep    (pay_tkeep),
+    .pay_tlast    (pay_tlast),
+    .pay_tvalid   (pay_tvalid),
+    .pay_tready   (pay_tready),
+    .desc_tdata   (desc_tdata),
+    .desc_tlast   (desc_tlast),
+    .desc_tvalid  (desc_tvalid),
+    .desc_tready  (desc_tready),
+    .axil_awaddr  (axil_awaddr),
+    .axil_awvalid (axil_awvalid),
+    .axil_awready (axil_awready),
+    .axil_wdata   (axil_wdata),
+    .axil_wstrb   (axil_wstrb),
+    .axil_wvalid  (axil_wvalid),
+    .axil_wready  (axil_wready),
+    .axil_bresp   (axil_bresp),
+    .axil_bvalid  (axil_bvalid),
+    .axil_bready  (axil_bready),
+    .axil_araddr  (axil_araddr),
+    .axil_arvalid (axil_arvalid),
+    .axil_arready (axil_arready),
+    .axil_rdata   (axil_rdata),
+    .axil_rresp   (axil_rresp),
+    .axil_rvalid  (axil_rvalid),
+    .axil_rready  (axil_rready),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .mbist_en     (mbist_en),
+    .mbist_done   (mbist_done),
+    .mbist_fail   (mbist_fail)
+  );
+
+  initial begin
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    mbist_en = 1'b0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // MAC ports
+  // ---------------------------------------------------------------------------
+
+  class mac_frame;
+    byte unsigned data[$];
+    bit           user;
+    int           gap;
+    longint       start;
+    bit           expect_drop;
+  endclass
+
+  mac_frame     mac_queue [PORTS][$];
+  mac_frame     mac_current [PORTS];
+  bit           mac_sending [PORTS];
+  mac_frame     mac_presented [PORTS];
+  int           mac_index [PORTS];
+  int           mac_gap [PORTS];
+  byte unsigned view_data [PORTS][$];
+  bit           view_open [PORTS];
+  bit           hold_frames;
+  mac_frame     held [PORTS][$];
+  longint       last_byte_cycle [PORTS];
+  int           bytes_lost [PORTS];
+  bit           bist_hold;
+
+  initial begin
+    hold_frames = 0;
+    bist_hold = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      mac_current[p] = null;
+      mac_sending[p] = 0;
+      mac_presented[p] = null;
+      mac_index[p] = 0;
+      mac_gap[p] = 0;
+      view_open[p] = 0;
+      last_byte_cycle[p] = 0;
+      bytes_lost[p] = 0;
+      rx_tdata[p] = '0;
+    end
+    rx_tvalid = '0;
+    rx_tlast = '0;
+    rx_tuser = '0;
+  end
+
+  for (genvar port = 0; port < PORTS; port++) begin : mac
+    always @(posedge clk) begin
+      mac_frame  frame;
+      byte unsigned copy[$];
+
+      // Byte offered in the cycle that ends here
+      if (!rst_n || mbist_en || bist_hold) begin
+        view_open[port] = 0;
+        view_data[port].delete();
+      end
+      if (rx_tvalid[port]) begin
+        if (rx_tready[port]) begin
+          view_open[port] = 1;
+          view_data[port].push_back(rx_tdata[port]);
+          if (rx_tlast[port]) begin
+            last_byte_cycle[port] = cycle;
+            copy = view_data[port];
+            view_data[port].delete();
+            view_open[port] = 0;
+            if (hold_frames) begin
+              frame = new;
+              frame.data = copy;
+              frame.user = rx_tuser[port];
+              frame.start = cycle;
+              held[port].push_back(frame);
+            end else begin
+              model.frame_end(port, copy, rx_tuser[port], mac_presented[port].expect_drop, cycle);
+            end
+          end
+        end else begin
+          bytes_lost[port]++;
+          view_open[port] = 0;
+          view_data[port].delete();
+        end
+      end
+
+      // Byte for the next cycle
+      if (mac_gap[port] > 0) begin
+        mac_gap[port]--;
+        rx_tvalid[port] <= 1'b0;
+        rx_tlast[port] <= 1'b0;
+        rx_tuser[port] <= 1'b0;
+      end else begin
+        if (!mac_sending[port] && mac_queue[port].size() > 0 && mac_queue[port][0].start <= cycle) begin
+          mac_current[port] = mac_queue[port].pop_front();
+          mac_index[port] = 0;
+          mac_sending[port] = 1;
+        end
+        if (mac_sending[port]) begin
+          frame = mac_current[port];
+          mac_presented[port] = frame;
+          rx_tvalid[port] <= 1'b1;
+          rx_tdata[port] <= frame.data[mac_index[port]];
+          if (mac_index[port] == frame.data.size() - 1) begin
+            rx_tlast[port] <= 1'b1;
+            rx_tuser[port] <= frame.user;
+            mac_gap[port] = frame.gap;
+            mac_sending[port] = 0;
+          end else begin
+            rx_tlast[port] <= 1'b0;
+            rx_tuser[port] <= 1'b0;
+            mac_index[port]++;
+          end
+        end else begin
+          rx_tvalid[port] <= 1'b0;
+          rx_tlast[port] <= 1'b0;
+          rx_tuser[port] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  function automatic void send_bytes(int port, byte_queue_t data, int gap = 20, longint start = 0,
+                                     bit user = 0, bit expect_drop = 0);
+    mac_frame frame;
+    frame = new;
+    frame.data = data;
+    frame.gap = gap;
+    frame.start = start;
+    frame.user = user;
+    frame.expect_drop = expect_drop;
+    mac_queue[port].push_back(frame);
+  endfunction
+
+  function automatic void send(int port, gvsp_frame frame, int gap = 20, longint start = 0,
+                               bit user = 0, bit expect_drop = 0);
+    send_bytes(port, frame.bytes(), gap, start, user, expect_drop);
+  endfunction
+
+  function automatic bit port_idle(int port);
+    return mac_queue[port].size() == 0 && !mac_sending[port] && !rx_tvalid[port];
+  endfunction
+
+  function automatic bit ports_idle();
+    for (int p = 0; p < PORTS; p++) if (!port_idle(p)) return 0;
+    return 1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Payload and descriptor sinks
+  // ---------------------------------------------------------------------------
+
+  int           pay_ready_percent;
+  int           desc_ready_percent;
+  bit           checks_on;
+  bit [63:0]    desc_first;
+  longint       desc_first_cycle;
+  bit           desc_second;
+  int           placements_started;
+  int           segments_started;
+  bit           pay_open;
+  longint       pay_first_cycle;
+  byte unsigned pay_bytes[$];
+  longint       segment_bytes_total;
+  longint       segment_cycles_total;
+  longint       placement_cycles[$];
+  bit           desc_held;
+  bit [63:0]    desc_held_data;
+  bit           desc_held_last;
+  bit           pay_held;
+  bit [63:0]    pay_held_data;
+  bit [7:0]     pay_held_keep;
+  bit           pay_held_last;
+  bit           core_ready;
+  longint       release_cycle;
+  longint       sweep_cycles;
+  bit           in_reset_seen;
+
+  initial begin
+    pay_ready_percent = 100;
+    desc_ready_percent = 100;
+    checks_on = 0;
+    desc_second = 0;
+    desc_first = '0;
+    desc_first_cycle = 0;
+    placements_started = 0;
+    segments_started = 0;
+    pay_open = 0;
+    pay_first_cycle = 0;
+    segment_bytes_total = 0;
+    segment_cycles_total = 0;
+    desc_held = 0;
+    pay_held = 0;
+    core_ready = 0;
+    release_cycle = -1;
+    sweep_cycles = -1;
+    in_reset_seen = 0;
+    pay_tready = 1'b0;
+    desc_tready = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    bit in_reset;
+
+    in_reset = !rst_n || mbist_en || bist_hold;
+    if (mbist_en) bist_hold <= 1'b1;
+    else if (!rst_n) bist_hold <= 1'b0;
+
+    // Core reset and sweep
+    if (in_reset) begin
+      if (!in_reset_seen) begin
+        model.flush();
+        if (!rst_n) model.core_reset();
+      end else if (!rst_n) begin
+        model.core_reset();
+      end
+      in_reset_seen = 1;
+      checks_on = 1;
+      core_ready = 0;
+      release_cycle = -1;
+      desc_second = 0;
+      pay_open = 0;
+      pay_bytes.delete();
+      placements_started = 0;
+      segments_started = 0;
+      desc_held = 0;
+      pay_held = 0;
+    end else if (in_reset_seen) begin
+      in_reset_seen = 0;
+      release_cycle = cycle;
+    end
+
+    if (checks_on) begin
+      if (rx_tready != '0 && rx_tready != '1) fail($sformatf("rx tready differ between ports: %b", rx_tready));
+      if (in_reset && rx_tready != '0) fail("rx tready high in reset");
+      if (!core_ready && (pay_tvalid || desc_tvalid)) fail("pay or desc tvalid before the sweep has ended");
+      if (!core_ready && rst_axil_n && (axil_awready || axil_wready || axil_arready))
+        fail("AXI4-Lite ready before the sweep has ended");
+      if (!core_ready && rx_tready[0] && !in_reset) begin
+        core_ready = 1;
+        if (release_cycle >= 0) begin
+          sweep_cycles = cycle - release_cycle;
+          if (sweep_cycles < 258 || sweep_cycles > 270)
+            fail($sformatf("rx tready rose %0d cycles after rst_n, expected 258 to 270", sweep_cycles));
+        end
+      end else if (core_ready && !rx_tready[0]) begin
+        fail("rx tready fell outside reset");
+        core_ready = 0;
+      end
+    end
+
+    // Held beats
+    if (checks_on && !in_reset && desc_held) begin
+      if (!desc_tvalid || desc_tdata != desc_held_data || desc_tlast != desc_held_last)
+        fail("desc beat changed before it was accepted");
+    end
+    if (checks_on && !in_reset && pay_held) begin
+      if (!pay_tvalid || pay_tdata != pay_held_data || pay_tkeep != pay_held_keep || pay_tlast != pay_held_last)
+        fail("pay beat changed before it was accepted");
+    end
+    desc_held = desc_tvalid && !desc_tready && !in_reset;
+    desc_held_data = desc_tdata;
+    desc_held_last = desc_tlast;
+    pay_held = pay_tvalid && !pay_tready && !in_reset;
+    pay_held_data = pay_tdata;
+    pay_held_keep = pay_tkeep;
+    pay_held_last = pay_tlast;
+
+    // Descriptor beats
+    if (!in_reset && desc_tvalid && desc_tready) begin
+      if (!desc_second) begin
+        if (desc_tlast) fail("desc tlast on the first beat");
+        desc_first = desc_tdata;
+        desc_first_cycle = cycle;
+        desc_second = 1;
+        if (desc_tdata[63:60] == KIND_PLACEMENT) begin
+          placements_started++;
+          placement_cycles.push_back(cycle);
+        end
+      end else begin
+        if (!desc_tlast) fail("desc tlast missing on the second beat");
+        desc_second = 0;
+        model.descriptor(desc_first, desc_tdata, desc_first_cycle);
+      end
+    end
+
+    // Payload beats
+    if (!in_reset && pay_tvalid && pay_tready) begin
+      if (!pay_open) begin
+        pay_open = 1;
+        pay_first_cycle = cycle;
+        pay_bytes.delete();
+        segments_started++;
+        if (segments_started > placements_started)
+          fail($sformatf("segment %0d started before its placement", segments_started));
+      end
+      if (!pay_tlast && pay_tkeep != 8'hFF) fail($sformatf("pay tkeep %02h before the last beat", pay_tkeep));
+      if (pay_tkeep == 0 || (pay_tkeep & (pay_tkeep + 8'd1)) != 0) fail($sformatf("pay tkeep %02h is not contiguous", pay_tkeep));
+      for (int i = 0; i < 8; i++) if (pay_tkeep[i]) pay_bytes.push_back(pay_tdata[8*i +: 8]);
+      if (pay_tlast) begin
+        if (pay_bytes.size() > SEGMENT_BYTES) fail($sformatf("segment of %0d bytes", pay_bytes.size()));
+        segment_bytes_total += pay_bytes.size();
+        segment_cycles_total += cycle - pay_first_cycle + 1;
+        model.segment(pay_bytes);
+        pay_open = 0;
+      end
+    end
+
+    pay_tready <= rng.chance(pay_ready_percent);
+    desc_tready <= rng.chance(desc_ready_percent);
+  end
+
+  // ---------------------------------------------------------------------------
+  // AXI4-Lite master and reset sequencing
+  // ---------------------------------------------------------------------------
+
+  class axil_request;
+    bit        write;
+    bit        read;
+    bit [11:0] write_address;
+    bit [11:0] read_address;
+    bit [31:0] wdata;
+    bit [3:0]  strb = 4'hF;
+    int        aw_delay;
+    int        w_delay;
+    int        ar_delay;
+    int        axil_reset_at = -1;
+    int        core_reset_at = -1;
+    bit        at_release;
+    bit        aw_done;
+    bit        w_done;
+    bit        ar_done;
+    bit        b_done;
+    bit        r_done;
+    bit [1:0]  bresp;
+    bit [1:0]  rresp;
+    bit [31:0] rdata;
+    bit        done;
+    bit        abandoned;
+    int        age;
+    longint    response_cycle;
+  endclass
+
+  axil_request axil_queue[$];
+  axil_request axil_active;
+  bit          axil_busy;
+  int          axil_ready_percent;
+  int          core_reset_start;
+  int          core_reset_count;
+  int          axil_reset_start;
+  int          axil_reset_count;
+
+  initial begin
+    axil_active = null;
+    axil_busy = 0;
+    axil_ready_percent = 100;
+    core_reset_start = 0;
+    core_reset_count = 0;
+    axil_reset_start = 0;
+    axil_reset_count = 0;
+    rst_n = 1'b0;
+    rst_axil_n = 1'b0;
+    axil_awaddr = '0;
+    axil_awvalid = 1'b0;
+    axil_wdata = '0;
+    axil_wstrb = '0;
+    axil_wvalid = 1'b0;
+    axil_bready = 1'b0;
+    axil_araddr = '0;
+    axil_arvalid = 1'b0;
+    axil_rready = 1'b0;
+  end
+
+  // Resets are released on a clk_axil edge, which is also a clk edge, so that
+  // an access can start in the first cycle after the release. Lengths are in
+  // clk_axil cycles.
+  always @(posedge clk_axil) begin
+    bit axil_next;
+    bit core_next;
+    bit releasing;
+    axil_request request;
+
+    core_next = rst_n;
+    if (core_reset_count > 0) begin
+      core_reset_count--;
+      if (core_reset_count == 0) core_next = 1'b1;
+    end else if (core_reset_start > 0) begin
+      core_next = 1'b0;
+      core_reset_count = core_reset_start;
+      core_reset_start = 0;
+    end
+    axil_next = rst_axil_n;
+    if (axil_reset_count > 0) begin
+      axil_reset_count--;
+      if (axil_reset_count == 0) axil_next = 1'b1;
+    end else if (axil_reset_start > 0) begin
+      axil_next = 1'b0;
+      axil_reset_count = axil_reset_start;
+      axil_reset_start = 0;
+    end
+
+    // Transfers of the cycle that ends here
+    request = axil_active;
+    if (rst_axil_n) begin
+      if (axil_busy) begin
+        if (axil_awvalid && axil_awready) request.aw_done = 1;
+        if (axil_wvalid && axil_wready) request.w_done = 1;
+        if (axil_arvalid && axil_arready) request.ar_done = 1;
+      end
+      if (axil_bvalid && axil_bready) begin
+        if (!axil_busy || !request.write || !request.aw_done || !request.w_done || request.b_done) begin
+          fail("AXI4-Lite write response with no write outstanding");
+        end else begin
+          request.b_done = 1;
+          request.bresp = axil_bresp;
+          request.response_cycle = cycle;
+        end
+      end
+      if (axil_rvalid && axil_rready) begin
+        if (!axil_busy || !request.read || !request.ar_done || request.r_done) begin
+          fail("AXI4-Lite read response with no read outstanding");
+        end else begin
+          request.r_done = 1;
+          request.rresp = axil_rresp;
+          request.rdata = axil_rdata;
+          request.response_cycle = cycle;
+        end
+      end
+    end else if (axil_busy) begin
+      request.abandoned = 1;
+      request.done = 1;
+      axil_busy = 0;
+    end
+    if (axil_busy) begin
+      if ((!request.write || request.b_done) && (!request.read || request.r_done)) begin
+        request.done = 1;
+        axil_busy = 0;
+      end
+    end
+
+    // Next request
+    releasing = !rst_axil_n && axil_next;
+    if (!axil_busy && axil_next && axil_queue.size() > 0) begin
+      if (!axil_queue[0].at_release || releasing || (core_next && !rst_n)) begin
+        axil_active = axil_queue.pop_front();
+        axil_active.age = 0;
+        axil_busy = 1;
+      end
+    end
+
+    // Resets started by the request in progress
+    request = axil_active;
+    if (axil_busy && axil_next) begin
+      if (request.axil_reset_at == request.age) begin
+        axil_next = 1'b0;
+        axil_reset_count = 4;
+      end
+      if (request.core_reset_at == request.age) begin
+        core_next = 1'b0;
+        core_reset_count = 4;
+      end
+    end
+
+    rst_n <= core_next;
+    rst_axil_n <= axil_next;
+
+    // Drive the channels
+    if (axil_busy && axil_next) begin
+      axil_awvalid <= request.write && !request.aw_done && request.age >= request.aw_delay;
+      axil_awaddr <= request.write_address;
+      axil_wvalid <= request.write && !request.w_done && request.age >= request.w_delay;
+      axil_wdata <= request.wdata;
+      axil_wstrb <= request.strb;
+      axil_arvalid <= request.read && !request.ar_done && request.age >= request.ar_delay;
+      axil_araddr <= request.read_address;
+      request.age++;
+    end else begin
+      axil_awvalid <= 1'b0;
+      axil_wvalid <= 1'b0;
+      axil_arvalid <= 1'b0;
+    end
+    axil_bready <= rng.chance(axil_ready_percent);
+    axil_rready <= rng.chance(axil_ready_percent);
+  end
+
+  task automatic run_request(axil_request request, int limit = 4000);
+    longint start;
+    start = cycle;
+    axil_queue.push_back(request);
+    while (!request.done && cycle - start < limit) @(posedge clk);
+    if (!request.done) fail($sformatf("AXI4-Lite access to %03h got no response", request.read ? request.read_address : request.write_address));
+  endtask
+
+  task automatic write_register(bit [11:0] address, bit [31:0] data, bit [1:0] expected = OKAY, bit [3:0] strb = 4'hF);
+    axil_request request;
+    request = new;
+    request.write = 1;
+    request.write_address = address;
+    request.wdata = data;
+    request.strb = strb;
+    run_request(request);
+    if (request.done && !request.abandoned && request.bresp != expected)
+      fail($sformatf("write %03h: bresp %0d, expected %0d", address, request.bresp, expected));
+  endtask
+
+  task automatic read_register(bit [11:0] address, output bit [31:0] data, input bit [1:0] expected = OKAY);
+    axil_request request;
+    request = new;
+    request.read = 1;
+    request.read_address = address;
+    run_request(request);
+    data = request.rdata;
+    if (request.done && !request.abandoned && request.rresp != expected)
+      fail($sformatf("read %03h: rresp %0d, expected %0d", address, request.rresp, expected));
+  endtask
+
+  task automatic expect_register(bit [11:0] address, bit [31:0] value, bit [1:0] expected = OKAY);
+    bit [31:0] data;
+    read_register(address, data, expected);
+    if (data !== value) fail($sformatf("register %03h reads %08h, expected %08h", address, data, value));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Table operations
+  // ---------------------------------------------------------------------------
+
+  function automatic bit [31:0] op_command(bit [2:0] op, int way, int bank, int index);
+    return {8'd0, 8'(index), 6'd0, 2'(bank), 3'd0, 1'(way), 1'b0, op};
+  endfunction
+
+  task automatic wait_op_done(output bit done);
+    bit [31:0] status;
+    done = 0;
+    for (int i = 0; i < 200; i++) begin
+      read_register(REG_STATUS, status);
+      if (!status[1] && status[2]) begin
+        done = 1;
+        return;
+      end
+    end
+    fail("table operation never finished");
+  endtask
+
+  task automatic table_op(bit [2:0] op, int way, int bank, int index, bit [63:0] data, output bit [127:0] result);
+    bit        done;
+    bit [31:0] word;
+
+    result = '0;
+    if (op == OP_MATCH_WRITE) begin
+      write_register(REG_OP_DATA0, data[31:0]);
+      write_register(REG_OP_DATA0 + 4, data[63:32]);
+    end
+    write_register(REG_OP_CMD, op_command(op, way, bank, index));
+    wait_op_done(done);
+    case (op)
+      OP_MATCH_WRITE:  model.match_write(way, index, data);
+      OP_STREAM_CLEAR: model.clear_stream(index);
+      default: begin
+        for (int i = 0; i < (op == OP_CONTEXT_READ ? 4 : 2); i++) begin
+          read_register(REG_OP_DATA0 + 12'(4 * i), word);
+          result[32*i +: 32] = word;
+        end
+      end
+    endcase
+  endtask
+
+  task automatic match_write(int way, int set, bit [63:0] entry);
+    bit [127:0] result;
+    table_op(OP_MATCH_WRITE, way, 0, set, entry, result);
+  endtask
+
+  task automatic stream_clear(int stream);
+    bit [127:0] result;
+    table_op(OP_STREAM_CLEAR, 0, 0, stream, '0, result);
+  endtask
+
+  task automatic check_read_op(bit [2:0] op, int way, int bank, int index);
+    bit [127:0] result;
+    bit [127:0] want;
+    table_op(op, way, bank, index, '0, result);
+    want = model.table_read(op, way, bank, index);
+    if (result != want)
+      fail($sformatf("table read %0d way %0d bank %0d index %0d: %032h, expected %032h", op, way, bank, index, result, want));
+  endtask
+
+  task automatic check_stream_state(int stream);
+    check_read_op(OP_CONTEXT_READ, 0, 0, stream);
+    for (int bank = 0; bank < 4; bank++) check_read_op(OP_BITMAP_READ, 0, bank, stream);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Cameras
+  // ---------------------------------------------------------------------------
+
+  class camera;
+    int        port;
+    int        stream;
+    bit [31:0] ip;
+    bit [15:0] udp;
+    bit [63:0] block;
+    int        packet;
+    int        packets;
+  endclass
+
+  camera cameras[$];
+
+  function automatic bit [63:0] match_entry(int port, int stream, bit [15:0] udp, bit [31:0] ip);
+    return {1'b1, 4'd0, 3'(port), 8'(stream), udp, ip};
+  endfunction
+
+  // A camera gets a source address whose set still has a free way.
+  task automatic add_camera(int port, int stream, output camera result);
+    camera     item;
+    bit [7:0]  set;
+    int        way;
+
+    item = new;
+    item.port = port;
+    item.stream = stream;
+    item.udp = 16'(20000 + stream);
+    item.block = 64'(rng.range(1, 1000));
+    item.packet = 0;
+    item.packets = 8;
+    way = -1;
+    for (int attempt = 0; way < 0; attempt++) begin
+      item.ip = {8'd10, 8'(port), 8'(stream), 8'(1 + attempt)};
+      set = gva_model::hash(item.ip, item.udp);
+      for (int w = 0; w < 2 && way < 0; w++) if (!model.match_table[w][set][63]) way = w;
+    end
+    match_write(way, set, match_entry(port, stream, item.udp, item.ip));
+    cameras.push_back(item);
+    result = item;
+  endtask
+
+  function automatic gvsp_frame camera_frame(camera item, int packet, bit [3:0] format, int length);
+    gvsp_frame frame;
+    frame = new;
+    frame.source_ip = item.ip;
+    frame.udp_port = item.udp;
+    frame.block_id = item.block;
+    frame.packet_id = 32'(packet);
+    frame.format = format;
+    frame.random_payload(rng, length);
+    return frame;
+  endfunction
+
+  // Leader, payload packets and trailer, one after the other.
+  function automatic gvsp_frame camera_next(camera item, int length);
+    gvsp_frame frame;
+    bit [3:0]  format;
+    format = item.packet == 0 ? FORMAT_LEADER : item.packet == item.packets + 1 ? FORMAT_TRAILER : FORMAT_PAYLOAD;
+    frame = camera_frame(item, item.packet, format, length);
+    if (format == FORMAT_TRAILER) begin
+      item.block++;
+      item.packet = 0;
+    end else begin
+      item.packet++;
+    end
+    return frame;
+  endfunction
+
+  task automatic setup_cameras(int per_port);
+    camera item;
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < per_port; k++)
+        add_camera(p, p * per_port + k, item);
+  endtask
+
+  function automatic camera port_camera(int port);
+    camera choice[$];
+    foreach (cameras[i]) if (cameras[i].port == port) choice.push_back(cameras[i]);
+    return choice[rng.range(0, choice.size() - 1)];
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Common steps
+  // ---------------------------------------------------------------------------
+
+  task automatic wait_ready(int limit = 2000);
+    longint start;
+    start = cycle;
+    while (!(rst_n && rx_tready[0] && core_ready) && cycle - start < limit) @(posedge clk);
+    if (!rx_tready[0]) fail("core never became ready");
+    wait_cycles(2);
+  endtask
+
+  task automatic start_core();
+    wait_cycles(10);
+    core_reset_count = 1;
+    axil_reset_count = 1;
+    wait_cycles(4);
+    wait_ready();
+    expect_register(REG_ID, ID_VALUE);
+    expect_register(REG_STATUS, 32'h1);
+  endtask
+
+  task automatic wait_drain(int limit = 20000);
+    longint start;
+    start = cycle;
+    while (!ports_idle() && cycle - start < 200000) @(posedge clk);
+    start = cycle;
+    while ((model.pending() > 0 || model.segments_expected.size() > 0 || pay_open)
+           && cycle - start < limit) @(posedge clk);
+    wait_cycles(40);
+  endtask
+
+  task automatic check_counters();
+    bit [11:0] address;
+    bit [31:0] data;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < 4; k++) begin
+        address = REG_FRAMES_OK + 12'(16 * p + 4 * k);
+        read_register(address, data);
+        if (data != model.counter(address))
+          fail($sformatf("counter %03h reads %0d, expected %0d", address, data, model.counter(address)));
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      address = REG_HEADERS + 12'(4 * k);
+      read_register(address, data);
+      if (data != model.counter(address))
+        fail($sformatf("counter %03h reads %0d, expected %0d", address, data, model.counter(address)));
+    end
+  endtask
+
+  task automatic check_all_streams();
+    foreach (cameras[i]) check_stream_state(cameras[i].stream);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: workload
+  // ---------------------------------------------------------------------------
+
+  // Every port at line rate with the smallest well-formed frames (62 header
+  // bytes and 4 to 8 payload bytes) and 20 idle byte times between frames.
+  task automatic run_workload();
+    int    frames;
+    camera item;
+
+    frames = 180;
+    void'($value$plusargs("frames=%d", frames));
+    start_core();
+    setup_cameras(4);
+    foreach (cameras[i]) cameras[i].packets = rng.range(6, 14);
+    for (int n = 0; n < frames; n++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        item = port_camera(p);
+        send(p, camera_next(item, rng.range(4, 8)), 20);
+      end
+    end
+    wait_drain();
+    model.finish();
+    $display("FIGURE lost_frames %0d", model.lost_frames);
+    check_counters();
+    for (int i = 0; i < 4; i++) check_stream_state(cameras[rng.range(0, cameras.size() - 1)].stream);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: saturate
+  // ---------------------------------------------------------------------------
+
+  // The engine is paused while every port sends four short frames, so each
+  // header queue fills and the frames beyond its depth are dropped. FRAMES_OK
+  // gives the depth. The figure is taken from the first beats of the
+  // placements of these single-segment packets: every placement follows its
+  // grant by the same number of cycles while the descriptor stream is free,
+  // so their spacing is the grant spacing. It covers the grants made while
+  // every queue still held a header, the first 8 * (depth - 1) + 1, or all
+  // eight at depth 1.
+  task automatic run_saturate();
+    int        depth;
+    bit [31:0] admitted;
+    bit [31:0] dropped;
+    int        count;
+    real       interval;
+    bit [127:0] result;
+
+    start_core();
+    setup_cameras(1);
+    write_register(REG_CTRL, 32'h0);
+    check_read_op(OP_MATCH_READ, 0, 0, gva_model::hash(cameras[0].ip, cameras[0].udp));
+    hold_frames = 1;
+    for (int n = 0; n < 4; n++) begin
+      for (int p = 0; p < PORTS; p++) send(p, camera_next(cameras[p], rng.range(4, 8)), 20);
+    end
+    while (!ports_idle()) @(posedge clk);
+    wait_cycles(50);
+    hold_frames = 0;
+    depth = -1;
+    for (int p = 0; p < PORTS; p++) begin
+      read_register(REG_FRAMES_OK + 12'(16 * p), admitted);
+      read_register(REG_FRAMES_DROP + 12'(16 * p), dropped);
+      if (admitted < 1 || admitted > 3 || admitted + dropped != 4)
+        fail($sformatf("port %0d admitted %0d and dropped %0d of 4 frames with the engine paused", p, admitted, dropped));
+      if (depth < 0) depth = admitted;
+      else if (admitted != depth) fail($sformatf("port %0d admitted %0d frames, port 0 %0d", p, admitted, depth));
+      if (held[p].size() != 4) fail($sformatf("port %0d: %0d frames accepted", p, held[p].size()));
+      for (int n = 0; n < held[p].size(); n++)
+        model.frame_end(p, held[p][n].data, held[p][n].user, n >= admitted, held[p][n].start);
+    end
+    if (depth < 1) depth = 1;
+    $display("header queue depth %0d", depth);
+    placement_cycles.delete();
+    write_register(REG_CTRL, 32'h1);
+    wait_drain();
+    count = depth > 1 ? 8 * (depth - 1) + 1 : 8;
+    if (placement_cycles.size() < count) begin
+      fail($sformatf("%0d placements, expected %0d", placement_cycles.size(), count));
+      interval = 1000.0;
+    end else begin
+      interval = real'(placement_cycles[count - 1] - placement_cycles[0]) / real'(count - 1);
+    end
+    $display("FIGURE header_interval_cycles %0.2f", interval);
+    model.finish();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: latency
+  // ---------------------------------------------------------------------------
+
+  // One frame at a time on an idle block. The count runs from the cycle after
+  // the clk edge that accepts the frame's last byte (the header is then at
+  // its queue head) to the clk edge at which the first beat of its first
+  // placement is first valid on desc_*, with desc_tready high.
+  task automatic run_latency();
+    camera item;
+    int    length;
+
+    start_core();
+    setup_cameras(2);
+    foreach (cameras[i]) cameras[i].packets = 3;
+    for (int n = 0; n < 48; n++) begin
+      item = port_camera(n % PORTS);
+      length = n < 24 ? rng.range(1, 16) : rng.range(1, 1452);
+      send(item.port, camera_next(item, length), 20);
+      wait_drain(8000);
+      wait_cycles(rng.range(0, 7));
+    end
+    model.finish();
+    if (model.latency_samples < 40) fail($sformatf("only %0d latency samples", model.latency_samples));
+    $display("FIGURE header_latency_cycles %0d", model.latency_max);
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: large
+  // ---------------------------------------------------------------------------
+
+  task automatic run_large();
+    int     frames;
+    longint start;
+    bit [31:0] dropped;
+
+    frames = 5;
+    void'($value$plusargs("frames=%d", frames));
+    start_core();
+    setup_cameras(1);
+    foreach (cameras[i]) cameras[i].packets = 4;
+    segment_bytes_total = 0;
+    segment_cycles_total = 0;
+
+    // Frame ends of all eight ports in one cycle
+    start = cycle + 20;
+    for (int n = 0; n < frames; n++)
+      for (int p = 0; p < PORTS; p++) send(p, camera_next(cameras[p], 1448), 20, n == 0 ? start : 0);
+
+    // Frame ends spread over the frame time
+    start = cycle + frames * 1530 + 200;
+    for (int n = 0; n < frames; n++)
+      for (int p = 0; p < PORTS; p++) send(p, camera_next(cameras[p], 1448), 20, n == 0 ? start + p * 191 : 0);
+
+    wait_drain();
+    model.finish();
+    for (int p = 0; p < PORTS; p++) begin
+      read_register(REG_FRAMES_DROP + 12'(16 * p), dropped);
+      if (dropped != 0) fail($sformatf("port %0d dropped %0d frames", p, dropped));
+    end
+    if (model.lost_frames != 0) fail($sformatf("%0d frames lost", model.lost_frames));
+    if (segment_cycles_total == 0) fail("no payload seen");
+    else $display("FIGURE payload_bytes_per_cycle %0.3f", real'(segment_bytes_total) / real'(segment_cycles_total));
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: mbist
+  // ---------------------------------------------------------------------------
+
+  task automatic run_mbist();
+    longint start;
+
+    start_core();
+    if (mbist_done || mbist_fail) fail("mbist_done or mbist_fail high with mbist_en low");
+    setup_cameras(1);
+    for (int n = 0; n < 10; n++)
+      for (int p = 0; p < PORTS; p++) send(p, camera_next(cameras[p], rng.range(4, 64)), 20);
+
+    // Entered in mid-traffic
+    wait_cycles(300);
+    mbist_en <= 1'b1;
+    wait_cycles(3);
+    start = cycle;
+    while (!mbist_done && cycle - start < 15000) begin
+      @(posedge clk);
+      if (rx_tready != '0) fail("rx tready high during BIST");
+    end
+    if (!mbist_done) fail("mbist_done never rose");
+    $display("BIST took %0d cycles", cycle - start);
+    if (mbist_fail) fail("mbist_fail high");
+    for (int p = 0; p < PORTS; p++) mac_queue[p].delete();
+    wait_cycles(20);
+    if (!mbist_done || mbist_fail) fail("mbist_done fell or mbist_fail rose while mbist_en is high");
+    mbist_en <= 1'b0;
+    wait_cycles(4);
+    if (mbist_done || mbist_fail) fail("mbist_done or mbist_fail high after mbist_en fell");
+
+    // Held in reset until rst_n
+    for (int n = 0; n < 400; n++) begin
+      @(posedge clk);
+      if (rx_tready != '0) fail("rx tready high after BIST before rst_n");
+    end
+    core_reset_start = 4;
+    wait_cycles(12);
+    wait_ready();
+    cameras.delete();
+    setup_cameras(1);
+    for (int n = 0; n < 20; n++)
+      for (int p = 0; p < PORTS; p++) send(p, camera_next(cameras[p], rng.range(4, 300)), 20);
+    wait_drain();
+    model.finish();
+    check_counters();
+    check_all_streams();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: errors
+  // ---------------------------------------------------------------------------
+
+  task automatic run_errors();
+    gvsp_frame frame;
+    camera     item;
+    camera     other;
+    byte unsigned data[$];
+    bit [31:0] value;
+
+    start_core();
+    setup_cameras(1);
+    item = cameras[1];
+
+    // Good frames and FCS errors
+    send(1, camera_next(item, 40));
+    send(1, camera_next(item, 40), 20, 0, 1);
+    frame = camera_next(item, 40);
+    frame.ethertype = 16'h86DD;
+    send(1, frame, 20, 0, 1);
+
+    // Header faults
+    frame = camera_next(item, 10); frame.ethertype = 16'h0806; send(1, frame);
+    frame = camera_next(item, 10); frame.version_length = 8'h46; send(1, frame);
+    frame = camera_next(item, 10); frame.version_length = 8'h65; send(1, frame);
+    frame = camera_next(item, 10); frame.total_adjust = 1; send(1, frame);
+    frame = camera_next(item, 0); frame.total_adjust = -1; frame.padding = 8; send(1, frame);
+    frame = camera_next(item, 10); frame.fragment = 16'h2000; send(1, frame);
+    frame = camera_next(item, 10); frame.fragment = 16'h0001; send(1, frame);
+    frame = camera_next(item, 10); frame.fragment = 16'h4000; send(1, frame);
+    frame = camera_next(item, 10); frame.protocol = 8'd6; send(1, frame);
+    frame = camera_next(item, 10); frame.bad_checksum = 1; send(1, frame);
+    frame = camera_next(item, 10); frame.udp_adjust = 1; send(1, frame);
+    frame = camera_next(item, 10); frame.udp_adjust = -1; send(1, frame);
+    frame = camera_next(item, 10); frame.extended_id = 0; send(1, frame);
+    frame = camera_next(item, 10); frame.format = 4'd0; send(1, frame);
+    frame = camera_next(item, 10); frame.format = 4'd4; send(1, frame);
+    frame = camera_next(item, 10); frame.format = 4'd15; send(1, frame);
+    frame = camera_next(item, 1453); send(1, frame);
+    frame = camera_next(item, 10); frame.truncate_to = 1; send(1, frame);
+    frame = camera_next(item, 10); frame.truncate_to = 30; send(1, frame);
+    frame = camera_next(item, 0); frame.truncate_to = 61; send(1, frame);
+    frame = camera_next(item, 10); frame.truncate_to = 71; send(1, frame);
+
+    // Limits and padding
+    send(1, camera_next(item, 0));
+    send(1, camera_next(item, 1452));
+    frame = camera_next(item, 12); frame.total_adjust = -4; frame.padding = 4; send(1, frame);
+    frame = camera_next(item, 7); frame.padding = 30; send(1, frame);
+    send(1, camera_next(item, 1));
+    send(1, camera_next(item, 256));
+    send(1, camera_next(item, 257));
+    wait_drain();
+
+    // Unknown stream and wrong port
+    frame = camera_next(cameras[2], 20); frame.source_ip = 32'h0B0B_0B0B; send(2, frame);
+    frame = camera_next(cameras[2], 20); frame.udp_port = 16'd1; send(2, frame);
+    frame = camera_next(cameras[3], 20); send(2, frame);
+    frame = camera_next(cameras[2], 20); send(3, frame);
+    send(2, camera_next(cameras[2], 20));
+
+    // Receive disabled on ports 3 and 5
+    wait_drain();
+    write_register(REG_PORT_EN, 32'h0000_00D7);
+    model.port_enable = 8'hD7;
+    expect_register(REG_PORT_EN, 32'h0000_00D7);
+    for (int n = 0; n < 3; n++) begin
+      send(3, camera_next(cameras[3], 30));
+      send(5, camera_next(cameras[5], 30));
+      send(4, camera_next(cameras[4], 30));
+    end
+    wait_drain();
+    write_register(REG_PORT_EN, 32'h0000_00FF);
+    model.port_enable = 8'hFF;
+    send(3, camera_next(cameras[3], 30));
+    send(5, camera_next(cameras[5], 30));
+
+    // No room: with the engine paused the second long frame cannot fit
+    wait_drain();
+    write_register(REG_CTRL, 32'h0);
+    send(4, camera_next(cameras[4], 1452), 20);
+    send(4, camera_next(cameras[4], 1452), 20, 0, 0, 1);
+    while (!ports_idle()) @(posedge clk);
+    wait_cycles(100);
+    write_register(REG_CTRL, 32'h1);
+    send(4, camera_next(cameras[4], 100));
+    wait_drain();
+    model.finish();
+    check_counters();
+
+    // Counter clear
+    write_register(REG_CTRL, 32'h3);
+    model.clear_counters();
+    expect_register(REG_CTRL, 32'h1);
+    check_counters();
+    send(6, camera_next(cameras[6], 20));
+    wait_drain();
+    model.finish();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: registers
+  // ---------------------------------------------------------------------------
+
+  task automatic run_registers();
+    axil_request request;
+    bit [31:0]   data;
+    bit [31:0]   previous;
+    bit [11:0]   unmapped[$];
+    camera       first;
+    camera       second;
+    bit [7:0]    set;
+    bit [31:0]   ip;
+    int          busy_hits;
+    bit          done;
+    bit [2:0]    bad_codes[3];
+
+    start_core();
+
+    // Reset values
+    expect_register(REG_CTRL, 32'h1);
+    expect_register(REG_PORT_EN, 32'hFF);
+    expect_register(REG_OP_CMD, 32'h0);
+    for (int i = 0; i < 4; i++) expect_register(REG_OP_DATA0 + 12'(4 * i), 32'h0);
+    check_counters();
+
+    // Read and write, reserved bits
+    for (int i = 0; i < 4; i++) write_register(REG_OP_DATA0 + 12'(4 * i), 32'hA5A5_0000 + i);
+    for (int i = 0; i < 4; i++) expect_register(REG_OP_DATA0 + 12'(4 * i), 32'hA5A5_0000 + i);
+    write_register(REG_PORT_EN, 32'hFFFF_FF3C);
+    expect_register(REG_PORT_EN, 32'h3C);
+    write_register(REG_PORT_EN, 32'hFF);
+    write_register(REG_CTRL, 32'hFFFF_FFF1);
+    expect_register(REG_CTRL, 32'h1);
+
+    // Byte enables
+    write_register(REG_OP_DATA0, 32'h1122_3344);
+    write_register(REG_OP_DATA0, 32'hAABB_CCDD, OKAY, 4'b0101);
+    expect_register(REG_OP_DATA0, 32'h11BB_33DD);
+    write_register(REG_OP_DATA0, 32'h0000_0000, OKAY, 4'b0000);
+    expect_register(REG_OP_DATA0, 32'h11BB_33DD);
+
+    // Read-only registers
+    write_register(REG_ID, 32'h0);
+    expect_register(REG_ID, ID_VALUE);
+    write_register(REG_STATUS, 32'h6);
+    expect_register(REG_STATUS, 32'h1);
+    write_register(REG_FRAMES_OK + 12'h30, 32'h55);
+    write_register(REG_MISSING, 32'h55);
+    check_counters();
+
+    // Unlisted addresses
+    unmapped = '{12'h010, 12'h014, 12'h018, 12'h01C, 12'h034, 12'h0FC, 12'h180, 12'h1FC, 12'h220, 12'h3F0, 12'hFFC};
+    foreach (unmapped[i]) begin
+      expect_register(unmapped[i], 32'h0, SLVERR);
+      write_register(unmapped[i], 32'hFFFF_FFFF, SLVERR);
+    end
+    expect_register(REG_ID | 12'h3, ID_VALUE);
+
+    // Write and read of one register in the same cycle
+    for (int i = 0; i < 3; i++) begin
+      request = new;
+      request.write = 1;
+      request.read = 1;
+      request.write_address = i == 2 ? REG_PORT_EN : REG_OP_DATA0 + 12'(4 * i);
+      request.read_address = request.write_address;
+      request.wdata = i == 2 ? 32'h0000_00F0 : 32'h600D_0000 + i;
+      run_request(request);
+      if (request.bresp != OKAY || request.rresp != OKAY || request.rdata != request.wdata)
+        fail($sformatf("write and read of %03h together: read %08h, expected %08h", request.read_address, request.rdata, request.wdata));
+    end
+    write_register(REG_PORT_EN, 32'hFF);
+
+    // Address and data apart, in both orders
+    for (int i = 0; i < 2; i++) begin
+      request = new;
+      request.write = 1;
+      request.write_address = REG_OP_DATA0 + 12'h8;
+      request.wdata = 32'hC0DE_0000 + i;
+      request.aw_delay = i == 0 ? 0 : 4;
+      request.w_delay = i == 0 ? 4 : 0;
+      run_request(request);
+      if (request.bresp != OKAY) fail("write with address and data apart failed");
+      expect_register(REG_OP_DATA0 + 12'h8, 32'hC0DE_0000 + i);
+    end
+
+    // Slow response acceptance
+    axil_ready_percent = 30;
+    for (int i = 0; i < 6; i++) expect_register(REG_ID, ID_VALUE);
+    write_register(REG_OP_DATA0 + 12'hC, 32'h1357_9BDF);
+    expect_register(REG_OP_DATA0 + 12'hC, 32'h1357_9BDF);
+    axil_ready_percent = 100;
+
+    // Unknown operation codes
+    bad_codes = '{3'd0, 3'd6, 3'd7};
+    write_register(REG_OP_CMD, op_command(OP_CONTEXT_READ, 0, 0, 1));
+    wait_op_done(done);
+    read_register(REG_OP_CMD, previous);
+    foreach (bad_codes[i]) begin
+      write_register(REG_OP_CMD, op_command(bad_codes[i], 0, 0, 3), SLVERR);
+      expect_register(REG_OP_CMD, previous);
+      expect_register(REG_STATUS, 32'h5);
+    end
+
+    // Two ways of one set, way 0 first, and the port check
+    start_traffic_cameras(first, second, set);
+    ip = first.ip;
+    check_read_op(OP_MATCH_READ, 0, 0, set);
+    check_read_op(OP_MATCH_READ, 1, 0, set);
+    for (int n = 0; n < 12; n++) begin
+      send(2, camera_next(first, rng.range(1, 40)));
+      send(3, camera_next(second, rng.range(1, 40)));
+    end
+    wait_drain();
+    check_stream_state(first.stream);
+    check_stream_state(second.stream);
+
+    // A third source address of the same set is unknown
+    for (int attempt = 1; attempt < 256; attempt++) begin
+      ip = {8'd172, 8'd16, 8'(attempt), 8'd9};
+      if (gva_model::hash(ip, first.udp) == set) break;
+    end
+    begin
+      gvsp_frame frame;
+      frame = camera_next(first, 16);
+      frame.source_ip = ip;
+      send(2, frame);
+    end
+
+    // Way 1 duplicates way 0 for another port: way 0 wins
+    match_write(1, set, match_entry(6, 77, first.udp, first.ip));
+    check_read_op(OP_MATCH_READ, 1, 0, set);
+    for (int n = 0; n < 4; n++) send(2, camera_next(first, 16));
+    wait_drain();
+
+    // Way 0 invalid: way 1 now sends the stream to port 6
+    match_write(0, set, match_entry(2, first.stream, first.udp, first.ip) & ~(64'h1 << 63));
+    for (int n = 0; n < 3; n++) send(2, camera_next(first, 16));
+    wait_drain();
+    for (int n = 0; n < 3; n++) send(6, camera_next(first, 16));
+    wait_drain();
+
+    // An entry at another set never hits
+    match_write(0, set ^ 8'h01, match_entry(4, 90, 16'd4242, 32'h0A0B_0C0D));
+    begin
+      gvsp_frame frame;
+      frame = camera_next(first, 16);
+      frame.source_ip = 32'h0A0B_0C0D;
+      frame.udp_port = 16'd4242;
+      if (gva_model::hash(frame.source_ip, frame.udp_port) == (set ^ 8'h01)) fail("bench: set choice");
+      send(4, frame);
+    end
+    wait_drain();
+    check_stream_state(77);
+
+    // Stream clear
+    stream_clear(second.stream);
+    check_stream_state(second.stream);
+    for (int n = 0; n < 5; n++) send(3, camera_next(second, 24));
+    wait_drain();
+    check_stream_state(second.stream);
+
+    // Writes while an operation is busy, with the engine loaded
+    busy_hits = 0;
+    for (int trial = 0; trial < 6; trial++) begin
+      axil_request command;
+      axil_request follow;
+      for (int p = 0; p < PORTS; p++) if (p != 2 && p != 3) send(p, camera_next(port_camera(p), 8), 20);
+      wait_cycles(60);
+      write_register(REG_OP_DATA0 + 12'hC, 32'h0000_1111);
+      command = new;
+      command.write = 1;
+      command.write_address = REG_OP_CMD;
+      command.wdata = op_command(OP_MATCH_READ, 0, 0, set);
+      follow = new;
+      follow.write = 1;
+      follow.write_address = trial % 2 == 0 ? REG_OP_DATA0 + 12'hC : REG_OP_CMD;
+      follow.wdata = trial % 2 == 0 ? 32'h0000_2222 : op_command(OP_MATCH_READ, 1, 0, set);
+      axil_queue.push_back(command);
+      run_request(follow);
+      wait_op_done(done);
+      if (follow.bresp == SLVERR) busy_hits++;
+      if (trial % 2 == 0) expect_register(REG_OP_DATA0 + 12'hC, follow.bresp == SLVERR ? 32'h0000_1111 : 32'h0000_2222);
+      else expect_register(REG_OP_CMD, follow.bresp == SLVERR ? command.wdata : follow.wdata);
+      wait_drain();
+    end
+    if (busy_hits == 0) fail("no write met a busy table operation");
+
+    // Host operations go on while the engine is paused
+    write_register(REG_CTRL, 32'h0);
+    check_read_op(OP_MATCH_READ, 0, 0, set);
+    check_read_op(OP_CONTEXT_READ, 0, 0, first.stream);
+    write_register(REG_CTRL, 32'h1);
+
+    model.finish();
+    check_counters();
+    write_register(REG_CTRL, 32'h3);
+    model.clear_counters();
+    check_counters();
+  endtask
+
+  // Two cameras of one set, on ports 2 and 3.
+  task automatic start_traffic_cameras(output camera first, output camera second, output bit [7:0] set);
+    camera item;
+    first = new;
+    second = new;
+    first.port = 2;
+    first.stream = 40;
+    first.udp = 16'd30000;
+    first.ip = 32'h0A02_2801;
+    first.block = 5;
+    first.packets = 5;
+    second.port = 3;
+    second.stream = 41;
+    second.udp = 16'd30001;
+    set = gva_model::hash(first.ip, first.udp);
+    for (int attempt = 0; attempt < 256; attempt++) begin
+      second.ip = {8'd10, 8'd3, 8'd41, 8'(attempt)};
+      if (gva_model::hash(second.ip, second.udp) == set) break;
+    end
+    second.block = 900;
+    second.packets = 4;
+    match_write(0, set, match_entry(2, 40, first.udp, first.ip));
+    match_write(1, set, match_entry(3, 41, second.udp, second.ip));
+    cameras.push_back(first);
+    cameras.push_back(second);
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != 2 && p != 3) begin
+        add_camera(p, 100 + p, item);
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: streams
+  // ---------------------------------------------------------------------------
+
+  function automatic void send_packet(camera item, int packet, bit [3:0] format, int length = 8,
+                                      bit [63:0] block = 0, bit use_block = 0);
+    gvsp_frame frame;
+    frame = camera_frame(item, packet, format, length);
+    if (use_block) frame.block_id = block;
+    send(item.port, frame, 20);
+  endfunction
+
+  task automatic run_streams();
+    camera item;
+    int    order[$];
+    int    late;
+
+    start_core();
+    setup_cameras(1);
+
+    // Duplicates and a completed block
+    item = cameras[0];
+    send_packet(item, 0, FORMAT_LEADER);
+    send_packet(item, 1, FORMAT_PAYLOAD);
+    send_packet(item, 2, FORMAT_PAYLOAD);
+    send_packet(item, 2, FORMAT_PAYLOAD);
+    send_packet(item, 0, FORMAT_LEADER);
+    send_packet(item, 3, FORMAT_TRAILER, 0);
+    send_packet(item, 1, FORMAT_PAYLOAD);
+    send_packet(item, 4, FORMAT_PAYLOAD);
+    wait_drain();
+    check_stream_state(item.stream);
+
+    // Reordered by more than 64: the late packet fills word 0 while words 1
+    // and 2 are already full
+    item = cameras[1];
+    late = 5;
+    for (int p = 0; p <= 199; p++) if (p != late) send_packet(item, p, p == 0 ? FORMAT_LEADER : FORMAT_PAYLOAD, 4);
+    wait_drain();
+    check_stream_state(item.stream);
+    send_packet(item, late, FORMAT_PAYLOAD, 4);
+    wait_drain();
+    check_stream_state(item.stream);
+    send_packet(item, 200, FORMAT_TRAILER, 4);
+    wait_drain();
+    check_stream_state(item.stream);
+
+    // Trailer first, then the rest out of order, with packets beyond it
+    item = cameras[2];
+    item.block = 77;
+    send_packet(item, 70, FORMAT_TRAILER, 4);
+    send_packet(item, 71, FORMAT_PAYLOAD, 4);
+    send_packet(item, 60, FORMAT_TRAILER, 4);
+    order.delete();
+    for (int p = 0; p < 70; p++) order.push_back(p);
+    order.shuffle();
+    foreach (order[i]) send_packet(item, order[i], order[i] == 0 ? FORMAT_LEADER : FORMAT_PAYLOAD, 4);
+    wait_drain();
+    check_stream_state(item.stream);
+
+    // A lost packet followed by more than 256 packets, no trailer: the block
+    // stays open and its close counts one missing packet
+    item = cameras[3];
+    item.block = 1000;
+    for (int p = 0; p <= 300; p++) if (p != 3) send_packet(item, p, p == 0 ? FORMAT_LEADER : FORMAT_PAYLOAD, 4);
+    wait_drain();
+    check_stream_state(item.stream);
+    send_packet(item, 3, FORMAT_PAYLOAD, 4);
+    send_packet(item, 10, FORMAT_PAYLOAD, 4);
+    send_packet(item, 0, FORMAT_LEADER, 4, 1001, 1);
+    wait_drain();
+    check_stream_state(item.stream);
+
+    // The same with a trailer: the forgotten hole no longer blocks completion
+    item.block = 1001;
+    for (int p = 1; p <= 270; p++) if (p != 7) send_packet(item, p, p == 270 ? FORMAT_TRAILER : FORMAT_PAYLOAD, 4);
+    wait_drain();
+    check_stream_state(item.stream);
+
+    // Stale and far-behind block IDs
+    item = cameras[4];
+    item.block = 64'd5000;
+    send_packet(item, 0, FORMAT_LEADER);
+    send_packet(item, 1, FORMAT_PAYLOAD);
+    send_packet(item, 5, FORMAT_PAYLOAD, 8, 4999, 1);
+    send_packet(item, 0, FORMAT_LEADER, 8, 4984, 1);
+    send_packet(item, 2, FORMAT_PAYLOAD);
+    send_packet(item, 0, FORMAT_LEADER, 8, 4983, 1);
+    send_packet(item, 1, FORMAT_PAYLOAD, 8, 4983, 1);
+    send_packet(item, 3, FORMAT_PAYLOAD, 8, 5000, 1);
+    send_packet(item, 0, FORMAT_LEADER, 8, 64'h8000_0000_0000_1387, 1);
+    send_packet(item, 1, FORMAT_TRAILER, 8, 64'h8000_0000_0000_1387, 1);
+    send_packet(item, 0, FORMAT_LEADER, 8, 64'hFFFF_FFFF_FFFF_FFF8, 1);
+    send_packet(item, 0, FORMAT_LEADER, 8, 64'h0000_0000_0000_0003, 1);
+    send_packet(item, 2, FORMAT_PAYLOAD, 8, 64'hFFFF_FFFF_FFFF_FFFF, 1);
+    wait_drain();
+    check_stream_state(item.stream);
+
+    // Out of range, behind the window, trailer below the last packet
+    item = cameras[5];
+    item.block = 300;
+    send_packet(item, 32'h0010_0000, FORMAT_PAYLOAD);
+    send_packet(item, 0, FORMAT_LEADER);
+    send_packet(item, 32'h8000_0001, FORMAT_PAYLOAD);
+    for (int p = 1; p < 140; p++) send_packet(item, p, FORMAT_PAYLOAD, 2);
+    send_packet(item, 20, FORMAT_PAYLOAD);
+    send_packet(item, 130, FORMAT_TRAILER);
+    send_packet(item, 200, FORMAT_PAYLOAD);
+    send_packet(item, 600, FORMAT_PAYLOAD);
+    send_packet(item, 300, FORMAT_PAYLOAD);
+    send_packet(item, 700, FORMAT_TRAILER);
+    send_packet(item, 650, FORMAT_TRAILER);
+    wait_drain();
+    check_stream_state(item.stream);
+
+    // Camera restart: block 1 is stale after block 9 until the stream is cleared
+    item = cameras[6];
+    item.block = 9;
+    item.packets = 3;
+    for (int n = 0; n < 5; n++) send(item.port, camera_next(item, 16));
+    item.block = 1;
+    item.packet = 0;
+    for (int n = 0; n < 5; n++) send(item.port, camera_next(item, 16));
+    wait_drain();
+    check_stream_state(item.stream);
+    stream_clear(item.stream);
+    check_stream_state(item.stream);
+    item.block = 1;
+    item.packet = 0;
+    for (int n = 0; n < 10; n++) send(item.port, camera_next(item, 16));
+    wait_drain();
+    check_stream_state(item.stream);
+
+    // Two streams of one port, interleaved, with a lost trailer
+    item = cameras[7];
+    begin
+      camera extra;
+      add_camera(7, 200, extra);
+      extra.packets = 4;
+      item.packets = 4;
+      for (int n = 0; n < 24; n++) begin
+        gvsp_frame frame;
+        frame = camera_next(n % 2 ? extra : item, rng.range(1, 600));
+        if (!(n == 11 && frame.format == FORMAT_TRAILER)) send(7, frame);
+      end
+      wait_drain();
+      check_stream_state(extra.stream);
+      check_stream_state(item.stream);
+    end
+
+    model.finish();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: mixed
+  // ---------------------------------------------------------------------------
+
+  task automatic run_mixed();
+    longint start;
+    camera  item;
+    int     length;
+    bit [31:0] dropped;
+
+    start_core();
+    setup_cameras(1);
+    foreach (cameras[i]) cameras[i].packets = 6;
+    for (int round = 0; round < 3; round++) begin
+      // Port 0: a long packet, trailer, leader and short frames
+      item = cameras[0];
+      start = cycle + 30;
+      item.packet = item.packets;
+      send(0, camera_next(item, 1452), 20, start);
+      send(0, camera_next(item, 8));
+      send(0, camera_next(item, 6));
+      for (int n = 0; n < 12; n++) send(0, camera_next(item, rng.range(4, 8)));
+
+      // Ports 1 to 7: long packets whose ends meet that of port 0
+      for (int p = 1; p < PORTS; p++) begin
+        length = round == 2 ? 1452 - 37 * p : 1452;
+        for (int n = 0; n < 3; n++)
+          send(p, camera_next(cameras[p], length), 20, n == 0 ? start + (1452 - length) : 0);
+      end
+      wait_drain();
+    end
+    model.finish();
+    for (int p = 0; p < PORTS; p++) begin
+      read_register(REG_FRAMES_DROP + 12'(16 * p), dropped);
+      if (dropped != 0) fail($sformatf("port %0d dropped %0d frames", p, dropped));
+    end
+    if (model.lost_frames != 0) fail($sformatf("%0d frames lost", model.lost_frames));
+    check_counters();
+    check_all_streams();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: resets
+  // ---------------------------------------------------------------------------
+
+  task automatic background_traffic(int frames, int maximum = 200);
+    for (int n = 0; n < frames; n++)
+      for (int p = 0; p < PORTS; p++) send(p, camera_next(port_camera(p), rng.range(4, maximum)), 20);
+  endtask
+
+  task automatic clear_ports();
+    for (int p = 0; p < PORTS; p++) mac_queue[p].delete();
+  endtask
+
+  task automatic restart_cameras();
+    cameras.delete();
+    setup_cameras(1);
+    foreach (cameras[i]) cameras[i].block += 100;
+  endtask
+
+  task automatic run_resets();
+    axil_request request;
+    axil_request probe;
+    bit [31:0]   data;
+    bit [127:0]  result;
+    bit [63:0]   entry;
+    bit [31:0]   command;
+
+    start_core();
+    setup_cameras(1);
+
+    // Core reset alone in mid-traffic, asserted between clock edges, at its
+    // minimum length, and a read waiting in the first cycle after it
+    background_traffic(30);
+    wait_cycles(700);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    core_reset_count = 5;
+    probe = new;
+    probe.read = 1;
+    probe.read_address = REG_ID;
+    probe.at_release = 1;
+    axil_queue.push_back(probe);
+    wait_cycles(2);
+    clear_ports();
+    while (!probe.done) @(posedge clk);
+    if (probe.rresp != OKAY || probe.rdata != ID_VALUE) fail($sformatf("first read after rst_n: %0d %08h", probe.rresp, probe.rdata));
+    if (!core_ready) fail("read answered before the sweep ended");
+    expect_register(REG_CTRL, 32'h1);
+    check_counters();
+    restart_cameras();
+    background_traffic(6);
+    wait_drain();
+    model.finish();
+    check_counters();
+
+    // Core reset during an accepted read and an accepted write: SLVERR
+    // (read data 0) or the normal answer if it was given first
+    for (int k = 0; k < 3; k++) begin
+      request = new;
+      request.read = k != 1;
+      request.write = k == 1;
+      request.read_address = REG_ID;
+      request.write_address = REG_OP_DATA0;
+      request.wdata = 32'h1234_5678;
+      request.core_reset_at = k + 1;
+      run_request(request);
+      if (request.read && !((request.rresp == SLVERR && request.rdata == 0) || (request.rresp == OKAY && request.rdata == ID_VALUE)))
+        fail($sformatf("read cut by rst_n answered %0d %08h", request.rresp, request.rdata));
+      if (request.write && !(request.bresp inside {OKAY, SLVERR})) fail("write cut by rst_n answered badly");
+      $display("access cut by rst_n at %0d: %s", k + 1, (request.read ? request.rresp : request.bresp) == SLVERR ? "SLVERR" : "OKAY");
+      wait_ready();
+      expect_register(REG_OP_DATA0, 32'h0);
+    end
+    restart_cameras();
+
+    // AXI4-Lite reset alone in mid-traffic: the core goes on
+    background_traffic(16);
+    wait_cycles(500);
+    axil_reset_start = 4;
+    probe = new;
+    probe.read = 1;
+    probe.read_address = REG_ID;
+    probe.at_release = 1;
+    axil_queue.push_back(probe);
+    while (!probe.done) @(posedge clk);
+    if (probe.rresp != OKAY || probe.rdata != ID_VALUE) fail("first read after rst_axil_n");
+    wait_drain();
+    model.finish();
+    check_counters();
+
+    // AXI4-Lite reset with a table operation waiting behind busy ports
+    for (int k = 0; k < 4; k++) begin
+      int set;
+      set = 200 + k;
+      entry = match_entry(7, 250, 16'(777 + k), 32'h0C00_0000 + set);
+      write_register(REG_OP_DATA0, entry[31:0]);
+      write_register(REG_OP_DATA0 + 4, entry[63:32]);
+      background_traffic(2, 8);
+      wait_cycles(60 + k * 3);
+      request = new;
+      request.write = 1;
+      request.write_address = REG_OP_CMD;
+      request.wdata = k == 3 ? op_command(OP_STREAM_CLEAR, 0, 0, cameras[1].stream) : op_command(OP_MATCH_WRITE, 0, 0, set);
+      request.axil_reset_at = 2 + k;
+      probe = new;
+      probe.read = 1;
+      probe.read_address = REG_STATUS;
+      probe.at_release = 1;
+      axil_queue.push_back(request);
+      axil_queue.push_back(probe);
+      while (!probe.done) @(posedge clk);
+      if (probe.rresp != OKAY) fail("first read after rst_axil_n");
+      wait_drain();
+      for (int i = 0; i < 100; i++) begin
+        read_register(REG_STATUS, data);
+        if (!data[1]) break;
+      end
+      if (data[1]) fail("OP_BUSY stays set after rst_axil_n");
+      read_register(REG_OP_CMD, command);
+
+      // OP_DONE may only stand for an operation that took effect
+      if (k < 3) begin
+        table_op(OP_MATCH_READ, 0, 0, set, '0, result);
+        if (result[63:0] == entry) model.match_write(0, set, entry);
+        else if (result[63:0] != 0) fail($sformatf("match entry %016h after a withdrawn write", result[63:0]));
+        else if (data[2] && command == request.wdata) fail("OP_DONE set for a withdrawn MATCH_WRITE");
+        $display("MATCH_WRITE cut by rst_axil_n: %s", result[63:0] == entry ? "done" : "withdrawn");
+      end else begin
+        table_op(OP_CONTEXT_READ, 0, 0, cameras[1].stream, '0, result);
+        if (result == 0) model.clear_stream(cameras[1].stream);
+        else if (result != model.context_word(cameras[1].stream)) fail("context after a withdrawn clear");
+        else if (data[2] && command == request.wdata) fail("OP_DONE set for a withdrawn STREAM_CLEAR");
+      end
+      model.finish();
+    end
+    check_counters();
+
+    // rst_axil_n in each cycle of a read and of a write in turn, until the
+    // access ends before the reset
+    for (int w = 0; w < 2; w++) begin
+      for (int k = 0; k < 40; k++) begin
+        write_register(REG_OP_DATA0 + 8, 32'h0000_00AA);
+        request = new;
+        request.write = w == 1;
+        request.read = w == 0;
+        request.read_address = REG_OP_DATA0 + 8;
+        request.write_address = REG_OP_DATA0 + 8;
+        request.wdata = 32'h0000_00BB;
+        request.axil_reset_at = k;
+        probe = new;
+        probe.read = 1;
+        probe.read_address = REG_ID;
+        probe.at_release = 1;
+        axil_queue.push_back(request);
+        axil_queue.push_back(probe);
+        while (!request.done) @(posedge clk);
+        if (!request.abandoned) begin
+          axil_queue.delete();
+          if (k < 3) fail($sformatf("access of %0d cycles", k));
+          if (request.read && request.rdata != 32'hAA) fail("read before rst_axil_n");
+          break;
+        end
+        while (!probe.done) @(posedge clk);
+        if (probe.rresp != OKAY || probe.rdata != ID_VALUE)
+          fail($sformatf("read after rst_axil_n in cycle %0d: %0d %08h", k, probe.rresp, probe.rdata));
+        read_register(REG_OP_DATA0 + 8, data);
+        if (data != 32'hAA && !(w == 1 && data == 32'hBB)) fail($sformatf("OP_DATA2 %08h after a cut access", data));
+        wait_cycles(rng.range(0, 3));
+      end
+    end
+
+    // Both resets, in both orders, overlapping, at their minimum lengths
+    for (int k = 0; k < 3; k++) begin
+      background_traffic(8);
+      wait_cycles(300);
+      if (k == 0) begin
+        axil_reset_start = 4;
+        wait_cycles(2);
+        core_reset_start = 4;
+      end else if (k == 1) begin
+        core_reset_start = 4;
+        wait_cycles(4);
+        axil_reset_start = 4;
+      end else begin
+        core_reset_start = 4;
+        axil_reset_start = 4;
+      end
+      probe = new;
+      probe.read = 1;
+      probe.read_address = REG_PORT_EN;
+      probe.at_release = 1;
+      axil_queue.push_back(probe);
+      wait_cycles(3);
+      clear_ports();
+      while (!probe.done) @(posedge clk);
+      if (probe.rresp != OKAY || probe.rdata != 32'hFF) fail($sformatf("first read after both resets: %0d %08h", probe.rresp, probe.rdata));
+      wait_ready();
+      check_counters();
+      restart_cameras();
+    end
+    background_traffic(6);
+    wait_drain();
+    model.finish();
+    check_counters();
+    check_all_streams();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: random
+  // ---------------------------------------------------------------------------
+
+  // Blocks of random size with reordering, duplicates and losses, random
+  // payload sizes and back-pressure on both east streams.
+  task automatic run_random();
+    int        frames;
+    camera     item;
+    gvsp_frame pending[PORTS][$];
+    int        total;
+    int        count;
+    int        a;
+    int        b;
+
+    frames = 90;
+    void'($value$plusargs("frames=%d", frames));
+    start_core();
+    setup_cameras(2);
+    pay_ready_percent = rng.range(55, 90);
+    desc_ready_percent = rng.range(50, 90);
+    $display("pay ready %0d%%, desc ready %0d%%", pay_ready_percent, desc_ready_percent);
+    for (int p = 0; p < PORTS; p++) begin
+      while (pending[p].size() < frames) begin
+        gvsp_frame block[$];
+        gvsp_frame swap;
+        item = port_camera(p);
+        item.packets = rng.range(2, 30);
+        count = item.packets + 2;
+        for (int n = 0; n < count; n++) begin
+          int length;
+          length = rng.chance(15) ? rng.range(257, 1452) : rng.range(0, 256);
+          block.push_back(camera_next(item, length));
+        end
+        for (int n = 0; n < count / 3; n++) begin
+          a = rng.range(0, count - 1);
+          b = rng.range(0, count - 1);
+          swap = block[a];
+          block[a] = block[b];
+          block[b] = swap;
+        end
+        if (rng.chance(30)) block.delete(rng.range(0, block.size() - 1));
+        if (rng.chance(30)) block.push_back(block[rng.range(0, block.size() - 1)]);
+        if (rng.chance(10)) begin
+          gvsp_frame stale;
+          stale = camera_frame(item, 1, FORMAT_PAYLOAD, 20);
+          stale.block_id = item.block - 64'(rng.range(2, 20));
+          block.push_back(stale);
+        end
+        foreach (block[i]) pending[p].push_back(block[i]);
+      end
+    end
+    total = 0;
+    foreach (pending[p]) begin
+      foreach (pending[p][i]) send(p, pending[p][i], rng.range(60, 400));
+      total += pending[p].size();
+    end
+    wait_drain(60000);
+    model.finish();
+    check_counters();
+    check_all_streams();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main
+  // ---------------------------------------------------------------------------
+
+  longint watchdog_cycles;
+
+  initial begin
+    watchdog_cycles = 400000;
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    #1;
+    wait (cycle >= watchdog_cycles);
+    $display("ERROR: watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Each run is a process of its own, which keeps the simulator's code for
+  // any one process small enough to compile quickly.
+  bit run_done;
+
+  initial begin
+    #1;
+    if (test_name == "workload") begin
+      run_workload();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "saturate") begin
+      run_saturate();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "latency") begin
+      run_latency();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "large") begin
+      run_large();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "mbist") begin
+      run_mbist();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "errors") begin
+      run_errors();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "registers") begin
+      run_registers();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "streams") begin
+      run_streams();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "mixed") begin
+      run_mixed();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "resets") begin
+      run_resets();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "random") begin
+      run_random();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    #1;
+    $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    if (!(test_name inside {"workload", "saturate", "latency", "large", "mbist", "errors", "registers", "streams", "mixed", "resets", "random"})) begin
+      fail($sformatf("unknown run %s", test_name));
+    end else begin
+      wait (run_done);
+    end
+    errors += model.errors;
+    $display("%0d descriptors and %0d segments checked, %0d cycles, %0d errors",
+             model.descriptors_checked, model.segments_checked, cycle, errors);
+    if (errors == 0 && model.descriptors_checked > 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
