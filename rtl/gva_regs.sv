@@ -217,6 +217,14 @@ module gva_regs
         discard    <= 1'b0;
       end
 
+      // A grant decided in the cycle of a withdrawal arrives with the cancel,
+      // so that operation runs and its result is dropped like any other.
+      if (!host_valid && host_cancel && host_taken) begin
+        in_flight <= 1'b1;
+        discard   <= 1'b1;
+        op_busy   <= 1'b1;
+      end
+
       if (host_valid && host_taken) begin
         host_valid <= 1'b0;
         in_flight  <= 1'b1;
@@ -395,6 +403,6 @@ module gva_regs
   // ---------------------------------------------------------------------------
 
   // The arbiter grants only a request that is still offered
-  a_taken_offered : assert property (@(posedge clk) !host_taken || host_valid);
+  a_taken_offered : assert property (@(posedge clk) !host_taken || host_valid || host_cancel);
 
 endmodule

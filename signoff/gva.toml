@@ -93,12 +93,8 @@ reason = "scan chains are stitched by placement after the first global placement
 scheme = "reset"
 from   = ["rst_n", "rst_axil_n"]
 modes  = ["func", "mbist"]
-reason = "asynchronous resets, released through gva_reset_sync"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["mbist_en"]
-reason = "tester pin, brought in through gva_sync_bit"
+stages = 3
+reason = "asynchronous resets, released through gva_reset_sync: two stages and the register that adds the BIST hold"
 
 [[crossing]]
 scheme = "static"
