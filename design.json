@@ -23,19 +23,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.0, "target_ns": 8.0},
-    {"port": "clk_axil", "period_ns": 16.0, "target_ns": 16.0}
+    {
+      "port": "clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    },
+    {
+      "port": "clk_axil",
+      "period_ns": 16.0,
+      "target_ns": 16.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_axil_n", "active": "low", "sync": false}
+    {
+      "port": "rst_axil_n",
+      "active": "low",
+      "sync": false
+    }
   ],
-  "bench": null,
+  "bench": {
+    "top": "gva_tb",
+    "files": [
+      "tb/gva_model.sv",
+      "tb/gva_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=saturate",
+      "+test=latency",
+      "+test=large",
+      "+test=mbist",
+      "+test=errors",
+      "+test=registers",
+      "+test=streams",
+      "+test=mixed",
+      "+test=resets",
+      "+test=random +seed=2"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "tb/gva_model.sv",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/gva_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/gva_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

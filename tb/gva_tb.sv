@@ -228,10 +228,12 @@ module gva_tb;
   longint       last_byte_cycle [PORTS];
   int           bytes_lost [PORTS];
   bit           bist_hold;
+  int           bist_edges;
 
   initial begin
     hold_frames = 0;
     bist_hold = 0;
+    bist_edges = 0;
     for (int p = 0; p < PORTS; p++) begin
       mac_current[p] = null;
       mac_sending[p] = 0;
@@ -248,13 +250,20 @@ module gva_tb;
     rx_tuser = '0;
   end
 
+  // mbist_en reaches the core through a synchronizer, which holds it in
+  // reset from the fifth clk edge that samples mbist_en high. The BIST reset
+  // then lasts until rst_n.
+  function automatic bit core_held();
+    return !rst_n || (mbist_en && bist_edges == 4) || bist_hold;
+  endfunction
+
   for (genvar port = 0; port < PORTS; port++) begin : mac
     always @(posedge clk) begin
       mac_frame  frame;
       byte unsigned copy[$];
 
       // Byte offered in the cycle that ends here
-      if (!rst_n || mbist_en || bist_hold) begin
+      if (core_held()) begin
         view_open[port] = 0;
         view_data[port].delete();
       end
@@ -402,8 +411,10 @@ module gva_tb;
   always @(posedge clk) begin
     bit in_reset;
 
-    in_reset = !rst_n || mbist_en || bist_hold;
-    if (mbist_en) bist_hold <= 1'b1;
+    in_reset = core_held();
+    if (!mbist_en) bist_edges <= 0;
+    else if (bist_edges < 4) bist_edges <= bist_edges + 1;
+    if (mbist_en && bist_edges == 4) bist_hold <= 1'b1;
     else if (!rst_n) bist_hold <= 1'b0;
 
     // Core reset and sweep
@@ -538,6 +549,8 @@ module gva_tb;
     bit        done;
     bit        abandoned;
     int        age;
+    longint    accept_cycle = -1;
+    longint    core_reset_cycle = -1;
     longint    response_cycle;
   endclass
 
@@ -606,6 +619,8 @@ module gva_tb;
         if (axil_awvalid && axil_awready) request.aw_done = 1;
         if (axil_wvalid && axil_wready) request.w_done = 1;
         if (axil_arvalid && axil_arready) request.ar_done = 1;
+        if ((axil_awvalid && axil_awready) || (axil_wvalid && axil_wready) || (axil_arvalid && axil_arready))
+          request.accept_cycle = cycle;
       end
       if (axil_bvalid && axil_bready) begin
         if (!axil_busy || !request.write || !request.aw_done || !request.w_done || request.b_done) begin
@@ -658,6 +673,7 @@ module gva_tb;
       if (request.core_reset_at == request.age) begin
         core_next = 1'b0;
         core_reset_count = 4;
+        request.core_reset_cycle = cycle;
       end
     end
 
@@ -1019,10 +1035,17 @@ module gva_tb;
   // Run: latency
   // ---------------------------------------------------------------------------
 
-  // One frame at a time on an idle block. The count runs from the cycle after
-  // the clk edge that accepts the frame's last byte (the header is then at
-  // its queue head) to the clk edge at which the first beat of its first
-  // placement is first valid on desc_*, with desc_tready high.
+  // One frame at a time on an idle block, with desc_tready high. The end to
+  // end count is the number of clk edges after the one that accepts the
+  // frame's last byte, up to the edge that starts the cycle in which the
+  // first beat of the frame's first placement is valid on desc_*, largest
+  // over the run. The header is due at its queue head at the seventh of
+  // these edges, so the figure is the end to end count less 7. The end to end
+  // count is held to 20 on its own, so that a slow admission path cannot hide
+  // behind the fixed 7.
+  localparam int ADMISSION_CYCLES  = 7;
+  localparam int END_TO_END_CYCLES = 20;
+
   task automatic run_latency();
     camera item;
     int    length;
@@ -1039,7 +1062,10 @@ module gva_tb;
     end
     model.finish();
     if (model.latency_samples < 40) fail($sformatf("only %0d latency samples", model.latency_samples));
-    $display("FIGURE header_latency_cycles %0d", model.latency_max);
+    $display("end to end latency %0d cycles", model.latency_max);
+    if (model.latency_max > END_TO_END_CYCLES)
+      fail($sformatf("end to end latency %0d cycles, limit %0d", model.latency_max, END_TO_END_CYCLES));
+    $display("FIGURE header_latency_cycles %0d", model.latency_max - ADMISSION_CYCLES);
     check_counters();
   endtask
 
@@ -1098,13 +1124,14 @@ module gva_tb;
     // Entered in mid-traffic
     wait_cycles(300);
     mbist_en <= 1'b1;
-    wait_cycles(3);
     start = cycle;
+    wait_cycles(4);
     while (!mbist_done && cycle - start < 15000) begin
       @(posedge clk);
       if (rx_tready != '0) fail("rx tready high during BIST");
     end
     if (!mbist_done) fail("mbist_done never rose");
+    else if (cycle - start != 10254) fail($sformatf("BIST took %0d cycles, expected 10254", cycle - start));
     $display("BIST took %0d cycles", cycle - start);
     if (mbist_fail) fail("mbist_fail high");
     for (int p = 0; p < PORTS; p++) mac_queue[p].delete();
@@ -1500,6 +1527,12 @@ module gva_tb;
     wait_drain();
     check_stream_state(item.stream);
 
+    // Top of the packet ID range: 2^20 - 2 is taken, 2^20 - 1 is not
+    send_packet(item, 32'h000F_FFFE, FORMAT_PAYLOAD, 8, item.block + 1, 1);
+    send_packet(item, 32'h000F_FFFF, FORMAT_TRAILER, 8, item.block + 1, 1);
+    wait_drain();
+    check_stream_state(item.stream);
+
     // Reordered by more than 64: the late packet fills word 0 while words 1
     // and 2 are already full
     item = cameras[1];
@@ -1540,9 +1573,14 @@ module gva_tb;
     wait_drain();
     check_stream_state(item.stream);
 
-    // The same with a trailer: the forgotten hole no longer blocks completion
+    // The same with a trailer: the skipped hole cannot be filled, so the
+    // block never completes and the next block closes it
     item.block = 1001;
     for (int p = 1; p <= 270; p++) if (p != 7) send_packet(item, p, p == 270 ? FORMAT_TRAILER : FORMAT_PAYLOAD, 4);
+    wait_drain();
+    check_stream_state(item.stream);
+    send_packet(item, 7, FORMAT_PAYLOAD, 4);
+    send_packet(item, 0, FORMAT_LEADER, 4, 1002, 1);
     wait_drain();
     check_stream_state(item.stream);
 
@@ -1569,6 +1607,7 @@ module gva_tb;
     item = cameras[5];
     item.block = 300;
     send_packet(item, 32'h0010_0000, FORMAT_PAYLOAD);
+    send_packet(item, 32'h000F_FFFF, FORMAT_PAYLOAD);
     send_packet(item, 0, FORMAT_LEADER);
     send_packet(item, 32'h8000_0001, FORMAT_PAYLOAD);
     for (int p = 1; p < 140; p++) send_packet(item, p, FORMAT_PAYLOAD, 2);
@@ -1666,9 +1705,22 @@ module gva_tb;
   // Run: resets
   // ---------------------------------------------------------------------------
 
-  task automatic background_traffic(int frames, int maximum = 200);
+  task automatic background_traffic(int frames, int maximum = 200, int quiet_port = -1);
     for (int n = 0; n < frames; n++)
-      for (int p = 0; p < PORTS; p++) send(p, camera_next(port_camera(p), rng.range(4, maximum)), 20);
+      for (int p = 0; p < PORTS; p++)
+        if (p != quiet_port) send(p, camera_next(port_camera(p), rng.range(4, maximum)), 20);
+  endtask
+
+  // An access that waits for a reset never starts if the one before it ended
+  // first, so every wait here is bounded.
+  task automatic wait_request(axil_request request, int limit = 4000);
+    longint start;
+    start = cycle;
+    while (!request.done && cycle - start < limit) @(posedge clk);
+    if (!request.done) begin
+      fail($sformatf("AXI4-Lite access to %03h never ended", request.read ? request.read_address : request.write_address));
+      axil_queue.delete();
+    end
   endtask
 
   task automatic clear_ports();
@@ -1706,7 +1758,7 @@ module gva_tb;
     axil_queue.push_back(probe);
     wait_cycles(2);
     clear_ports();
-    while (!probe.done) @(posedge clk);
+    wait_request(probe);
     if (probe.rresp != OKAY || probe.rdata != ID_VALUE) fail($sformatf("first read after rst_n: %0d %08h", probe.rresp, probe.rdata));
     if (!core_ready) fail("read answered before the sweep ended");
     expect_register(REG_CTRL, 32'h1);
@@ -1717,9 +1769,14 @@ module gva_tb;
     model.finish();
     check_counters();
 
-    // Core reset during an accepted read and an accepted write: SLVERR
-    // (read data 0) or the normal answer if it was given first
+    // Core reset during a read and a write. One accepted before rst_n and
+    // answered after it gets SLVERR (read data 0), any other the normal
+    // answer, and one refused until the sweep has ended is performed then.
     for (int k = 0; k < 3; k++) begin
+      bit cut;
+      bit after;
+      bit [1:0] response;
+
       request = new;
       request.read = k != 1;
       request.write = k == 1;
@@ -1728,12 +1785,17 @@ module gva_tb;
       request.wdata = 32'h1234_5678;
       request.core_reset_at = k + 1;
       run_request(request);
-      if (request.read && !((request.rresp == SLVERR && request.rdata == 0) || (request.rresp == OKAY && request.rdata == ID_VALUE)))
-        fail($sformatf("read cut by rst_n answered %0d %08h", request.rresp, request.rdata));
-      if (request.write && !(request.bresp inside {OKAY, SLVERR})) fail("write cut by rst_n answered badly");
-      $display("access cut by rst_n at %0d: %s", k + 1, (request.read ? request.rresp : request.bresp) == SLVERR ? "SLVERR" : "OKAY");
+      response = request.read ? request.rresp : request.bresp;
+      cut = request.core_reset_cycle >= 0 && request.accept_cycle <= request.core_reset_cycle
+            && request.response_cycle > request.core_reset_cycle;
+      after = request.core_reset_cycle < 0 || request.accept_cycle > request.core_reset_cycle;
+      if (cut && (response != SLVERR || (request.read && request.rdata != 0)))
+        fail($sformatf("access cut by rst_n answered %0d %08h", response, request.rdata));
+      if (!cut && (response != OKAY || (request.read && request.rdata != ID_VALUE)))
+        fail($sformatf("access beside rst_n answered %0d %08h", response, request.rdata));
+      $display("access with rst_n at %0d: %s", k + 1, cut ? "cut" : after ? "after" : "before");
       wait_ready();
-      expect_register(REG_OP_DATA0, 32'h0);
+      expect_register(REG_OP_DATA0, request.write && after ? request.wdata : 32'h0);
     end
     restart_cameras();
 
@@ -1746,7 +1808,7 @@ module gva_tb;
     probe.read_address = REG_ID;
     probe.at_release = 1;
     axil_queue.push_back(probe);
-    while (!probe.done) @(posedge clk);
+    wait_request(probe);
     if (probe.rresp != OKAY || probe.rdata != ID_VALUE) fail("first read after rst_axil_n");
     wait_drain();
     model.finish();
@@ -1759,7 +1821,9 @@ module gva_tb;
       entry = match_entry(7, 250, 16'(777 + k), 32'h0C00_0000 + set);
       write_register(REG_OP_DATA0, entry[31:0]);
       write_register(REG_OP_DATA0 + 4, entry[63:32]);
-      background_traffic(2, 8);
+      // The cleared stream gets no traffic, so that the clear leaves either
+      // zero or the old context
+      background_traffic(2, 8, k == 3 ? cameras[1].port : -1);
       wait_cycles(60 + k * 3);
       request = new;
       request.write = 1;
@@ -1772,7 +1836,7 @@ module gva_tb;
       probe.at_release = 1;
       axil_queue.push_back(request);
       axil_queue.push_back(probe);
-      while (!probe.done) @(posedge clk);
+      wait_request(probe);
       if (probe.rresp != OKAY) fail("first read after rst_axil_n");
       wait_drain();
       for (int i = 0; i < 100; i++) begin
@@ -1817,14 +1881,14 @@ module gva_tb;
         probe.at_release = 1;
         axil_queue.push_back(request);
         axil_queue.push_back(probe);
-        while (!request.done) @(posedge clk);
+        wait_request(request);
         if (!request.abandoned) begin
           axil_queue.delete();
           if (k < 3) fail($sformatf("access of %0d cycles", k));
           if (request.read && request.rdata != 32'hAA) fail("read before rst_axil_n");
           break;
         end
-        while (!probe.done) @(posedge clk);
+        wait_request(probe);
         if (probe.rresp != OKAY || probe.rdata != ID_VALUE)
           fail($sformatf("read after rst_axil_n in cycle %0d: %0d %08h", k, probe.rresp, probe.rdata));
         read_register(REG_OP_DATA0 + 8, data);
@@ -1856,7 +1920,7 @@ module gva_tb;
       axil_queue.push_back(probe);
       wait_cycles(3);
       clear_ports();
-      while (!probe.done) @(posedge clk);
+      wait_request(probe);
       if (probe.rresp != OKAY || probe.rdata != 32'hFF) fail($sformatf("first read after both resets: %0d %08h", probe.rresp, probe.rdata));
       wait_ready();
       check_counters();
