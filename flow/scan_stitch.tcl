@@ -80,6 +80,55 @@ proc is_first_stage {inst} {
     return 0
 }
 
+# The stages of a synchronizer are chained one after the other in stage order, so that each stage's
+# output still feeds only the next stage, through its data and its scan input alike.
+set stage_order {first_stage second_stage held_n q}
+
+proc synchronizer_stage {inst} {
+    global stage_order
+    set name [$inst getName]
+    foreach stage $stage_order {
+        if {[regexp "^(.*)\\.${stage}(\\$\\S*)?\$" $name -> parent]} { return [list $parent $stage] }
+    }
+    return {}
+}
+
+proc chain_units {ordered} {
+    global stage_order
+    set groups [dict create]
+    foreach inst $ordered {
+        set found [synchronizer_stage $inst]
+        if {[llength $found]} { dict lappend groups [lindex $found 0] $inst }
+    }
+    # A group counts only where a first stage heads it.
+    set members [dict create]
+    dict for {parent insts} $groups {
+        set stages [lmap inst $insts { lindex [synchronizer_stage $inst] 1 }]
+        if {"first_stage" ni $stages || [llength $insts] < 2} continue
+        set sorted [lsort -command [list compare_stage] $insts]
+        foreach inst $sorted { dict set members $inst $parent }
+        dict set groups $parent $sorted
+    }
+    set units {}
+    set placed [dict create]
+    foreach inst $ordered {
+        if {[dict exists $members $inst]} {
+            set parent [dict get $members $inst]
+            if {[dict exists $placed $parent]} continue
+            dict set placed $parent 1
+            lappend units [dict get $groups $parent]
+        } else {
+            lappend units [list $inst]
+        }
+    }
+    return $units
+}
+
+proc compare_stage {a b} {
+    global stage_order
+    expr {[lsearch $stage_order [lindex [synchronizer_stage $a] 1]] - [lsearch $stage_order [lindex [synchronizer_stage $b] 1]]}
+}
+
 proc output_net {inst} {
     global block
     set q [$inst findITerm Q]
@@ -107,9 +156,15 @@ foreach clock {clk clk_axil} {
     set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
     set pieces [dict get $chain_count $clock]
     set length [expr {int(ceil([llength $ordered] / double($pieces)))}]
+    set units [chain_units $ordered]
 
     for {set piece 0} {$piece < $pieces} {incr piece} {
-        set members [lrange $ordered [expr {$piece * $length}] [expr {($piece + 1) * $length - 1}]]
+        # Whole units fill the chain, so a synchronizer is never split between two chains.
+        set members {}
+        while {[llength $units] && ([llength $members] < $length || $piece == $pieces - 1)} {
+            lappend members {*}[lindex $units 0]
+            set units [lrange $units 1 end]
+        }
         if {![llength $members]} { error "chain $chain of $clock is empty" }
 
         set last [expr {[llength $members] - 1}]
