@@ -384,6 +384,8 @@ module gva_tb;
   longint       release_cycle;
   longint       sweep_cycles;
   bit           in_reset_seen;
+  int           bist_low_edges;
+  int           reset_edges;
 
   initial begin
     pay_ready_percent = 100;
@@ -404,6 +406,8 @@ module gva_tb;
     release_cycle = -1;
     sweep_cycles = -1;
     in_reset_seen = 0;
+    bist_low_edges = 0;
+    reset_edges = 0;
     pay_tready = 1'b0;
     desc_tready = 1'b0;
   end
@@ -426,7 +430,10 @@ module gva_tb;
         model.core_reset();
       end
       in_reset_seen = 1;
-      checks_on = 1;
+      // A netlist starts from random flip-flops, so outputs are judged
+      // from the third edge in reset on.
+      if (reset_edges < 3) reset_edges++;
+      else checks_on = 1;
       core_ready = 0;
       release_cycle = -1;
       desc_second = 0;
@@ -441,7 +448,14 @@ module gva_tb;
       release_cycle = cycle;
     end
 
+    // The BIST outputs are registered, so they fall at the second edge that
+    // samples mbist_en low.
+    if (mbist_en) bist_low_edges = 0;
+    else if (bist_low_edges < 2) bist_low_edges++;
+
     if (checks_on) begin
+      if (scan_out != '0) fail($sformatf("scan_out %04h in functional mode", scan_out));
+      if (bist_low_edges >= 2 && (mbist_done || mbist_fail)) fail("mbist_done or mbist_fail high with mbist_en low");
       if (rx_tready != '0 && rx_tready != '1) fail($sformatf("rx tready differ between ports: %b", rx_tready));
       if (in_reset && rx_tready != '0) fail("rx tready high in reset");
       if (!core_ready && (pay_tvalid || desc_tvalid)) fail("pay or desc tvalid before the sweep has ended");
@@ -451,8 +465,8 @@ module gva_tb;
         core_ready = 1;
         if (release_cycle >= 0) begin
           sweep_cycles = cycle - release_cycle;
-          if (sweep_cycles < 258 || sweep_cycles > 270)
-            fail($sformatf("rx tready rose %0d cycles after rst_n, expected 258 to 270", sweep_cycles));
+          if (sweep_cycles < 259 || sweep_cycles > 270)
+            fail($sformatf("rx tready rose %0d cycles after rst_n, expected 259 to 270", sweep_cycles));
         end
       end else if (core_ready && !rx_tready[0]) begin
         fail("rx tready fell outside reset");
@@ -1705,10 +1719,9 @@ module gva_tb;
   // Run: resets
   // ---------------------------------------------------------------------------
 
-  task automatic background_traffic(int frames, int maximum = 200, int quiet_port = -1);
+  task automatic background_traffic(int frames, int maximum = 200);
     for (int n = 0; n < frames; n++)
-      for (int p = 0; p < PORTS; p++)
-        if (p != quiet_port) send(p, camera_next(port_camera(p), rng.range(4, maximum)), 20);
+      for (int p = 0; p < PORTS; p++) send(p, camera_next(port_camera(p), rng.range(4, maximum)), 20);
   endtask
 
   // An access that waits for a reset never starts if the one before it ended
@@ -1740,6 +1753,7 @@ module gva_tb;
     bit [127:0]  result;
     bit [63:0]   entry;
     bit [31:0]   command;
+    int          first_packet;
 
     start_core();
     setup_cameras(1);
@@ -1821,9 +1835,18 @@ module gva_tb;
       entry = match_entry(7, 250, 16'(777 + k), 32'h0C00_0000 + set);
       write_register(REG_OP_DATA0, entry[31:0]);
       write_register(REG_OP_DATA0 + 4, entry[63:32]);
-      // The cleared stream gets no traffic, so that the clear leaves either
-      // zero or the old context
-      background_traffic(2, 8, k == 3 ? cameras[1].port : -1);
+
+      // Camera 1 stays inside one block with its next two packets, so that a
+      // clear taken between its headers changes its context alone
+      if (k == 3) begin
+        if (cameras[1].packet == 0) begin
+          send(cameras[1].port, camera_next(cameras[1], 8));
+          wait_drain();
+        end
+        cameras[1].packets = cameras[1].packet + 4;
+        first_packet = cameras[1].packet;
+      end
+      background_traffic(2, 8);
       wait_cycles(60 + k * 3);
       request = new;
       request.write = 1;
@@ -1836,8 +1859,14 @@ module gva_tb;
       probe.at_release = 1;
       axil_queue.push_back(request);
       axil_queue.push_back(probe);
-      wait_request(probe);
-      if (probe.rresp != OKAY) fail("first read after rst_axil_n");
+      wait_request(request);
+      if (!request.abandoned) begin
+        axil_queue.delete();
+        $display("table operation ended before rst_axil_n");
+      end else begin
+        wait_request(probe);
+        if (probe.rresp != OKAY) fail("first read after rst_axil_n");
+      end
       wait_drain();
       for (int i = 0; i < 100; i++) begin
         read_register(REG_STATUS, data);
@@ -1854,10 +1883,31 @@ module gva_tb;
         else if (data[2] && command == request.wdata) fail("OP_DONE set for a withdrawn MATCH_WRITE");
         $display("MATCH_WRITE cut by rst_axil_n: %s", result[63:0] == entry ? "done" : "withdrawn");
       end else begin
-        table_op(OP_CONTEXT_READ, 0, 0, cameras[1].stream, '0, result);
-        if (result == 0) model.clear_stream(cameras[1].stream);
-        else if (result != model.context_word(cameras[1].stream)) fail("context after a withdrawn clear");
-        else if (data[2] && command == request.wdata) fail("OP_DONE set for a withdrawn STREAM_CLEAR");
+        int stream;
+        int taken;
+        stream = cameras[1].stream;
+        table_op(OP_CONTEXT_READ, 0, 0, stream, '0, result);
+
+        // A clear taken before the header of packet first_packet + j leaves
+        // a new block of the packets from there on
+        taken = -1;
+        for (int j = 0; j < 2; j++)
+          if (result == {cameras[1].block, 3'b100, 7'd0, 14'd0, 20'(first_packet + 1), 20'(2 - j)}) taken = j;
+        if (result == 0) begin
+          model.clear_stream(stream);
+        end else if (taken >= 0) begin
+          model.clear_stream(stream);
+          model.context_block[stream] = cameras[1].block;
+          model.context_active[stream] = 1;
+          model.context_last[stream] = 20'(first_packet + 1);
+          model.context_received[stream] = 20'(2 - taken);
+          for (int j = taken; j < 2; j++) model.bitmap[stream][0][first_packet + j] = 1'b1;
+        end else if (result != model.context_word(stream)) begin
+          fail($sformatf("context %032h after a cut clear, expected %032h", result, model.context_word(stream)));
+        end else if (data[2] && command == request.wdata) begin
+          fail("OP_DONE set for a withdrawn STREAM_CLEAR");
+        end
+        $display("STREAM_CLEAR cut by rst_axil_n: %s", result == 0 ? "done" : taken >= 0 ? "done between headers" : "withdrawn");
       end
       model.finish();
     end
@@ -2003,7 +2053,8 @@ module gva_tb;
   longint watchdog_cycles;
 
   initial begin
-    watchdog_cycles = 400000;
+    // About twice the longest run
+    watchdog_cycles = 250000;
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     #1;
     wait (cycle >= watchdog_cycles);
