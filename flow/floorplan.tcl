@@ -165,22 +165,44 @@ set gap_upper [$fifo(3) getBBox]
 odb::dbBlockage_create $block [$core xMin] [$gap_lower yMax] \
     [expr {[$gap_lower xMax] + int($macro_halo * $dbu)}] [$gap_upper yMin]
 
-# Engine tables at the east edge, centred on the die's height: match, context and the two bitmap pairs.
-set table_channel  100.0
+# Engine tables at the east edge in two groups: the match and context pairs near the north edge, the bitmap
+# pairs at the south edge. Between the columns only the central column carries upright wires past a macro, so
+# the engine, arbiter, queues and packer share the open middle of the east half, and only the traffic of the
+# tables and of the outer FIFO pairs passes the two groups.
+set table_channel  140.0
 set table_pair_gap [expr {2 * $macro_halo}]
 set table_pair_h   [expr {2 * $table_h + $table_channel}]
-set table_column_h [expr {4 * $table_pair_h + 3 * $table_pair_gap}]
-set table_top      [expr {($core_ly + $core_uy + $table_column_h) / 2}]
+set table_group_h  [expr {2 * $table_pair_h + $table_pair_gap}]
 set table_x        [expr {$core_ux - $table_w}]
 
-set y $table_top
-foreach {upper lower} {u_match_ram0 u_match_ram1 u_ctx_ram_lo u_ctx_ram_hi
-                       u_bitmap_ram0 u_bitmap_ram1 u_bitmap_ram2 u_bitmap_ram3} {
-    set upper_y [place_ram $table($upper) $table_x [expr {$y - $table_h}] R0]
-    set lower_y [place_ram $table($lower) $table_x [expr {$upper_y - $table_channel - $table_h}] MX]
-    set y [expr {$lower_y - $table_pair_gap}]
+# A strip north of the tables keeps room for the logic of the north pins.
+set north_strip 100.0
+set table_groups [list \
+    [expr {$core_uy - $north_strip}]          {u_match_ram0 u_match_ram1 u_ctx_ram_lo u_ctx_ram_hi} \
+    [expr {$core_ly + $table_group_h + 4 * $row_height}] {u_bitmap_ram0 u_bitmap_ram1 u_bitmap_ram2 u_bitmap_ram3}]
+
+foreach {y group} $table_groups {
+    set first 1
+    foreach {upper lower} $group {
+        set upper_y [place_ram $table($upper) $table_x [expr {$y - $table_h}] R0]
+        set lower_y [place_ram $table($lower) $table_x [expr {$upper_y - $table_channel - $table_h}] MX]
+        lappend table_channels [list [expr {$lower_y + $table_h}] $upper_y]
+        if {$first} { set group_top [expr {$upper_y + $table_h}] }
+        set first 0
+        set y [expr {$lower_y - $table_pair_gap}]
+    }
+    lappend table_spans $lower_y $group_top
 }
-set table_bottom $lower_y
+lassign $table_spans north_bottom north_top south_bottom south_top
+
+# The placer fills a table channel with any logic near it, and its mouth then overflows. A soft blockage
+# keeps global placement out, so the channel holds the pins' wires and the buffers that repair puts there.
+foreach channel $table_channels {
+    lassign $channel bottom top
+    set blockage [odb::dbBlockage_create $block [expr {int($table_x * $dbu)}] [expr {int($bottom * $dbu)}] \
+                      [$core xMax] [expr {int($top * $dbu)}]]
+    $blockage setSoft
+}
 
 # No rows within the halo, so that no cell comes near a macro's edge.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
@@ -211,9 +233,11 @@ for {set pair 0} {$pair < 4} {incr pair} {
     set_io_pin_constraint -pin_names $ports -region $region
 }
 
-# Payload and descriptor streams leave at the east edge, south of the engine column, where the packer sits.
+# Payload and descriptor streams leave at the east edge between the table groups, where the packer sits.
+set stream_pin_span 800.0
+set stream_pin_mid  [expr {($south_top + $north_bottom) / 2}]
 set_io_pin_constraint -pin_names [port_names {pay_* desc_*}] \
-    -region [format "right:%.2f-%.2f" [expr {$core_ly + $pin_edge_keepout}] [expr {$table_bottom - $macro_halo}]]
+    -region [format "right:%.2f-%.2f" [expr {$stream_pin_mid - $stream_pin_span / 2}] [expr {$stream_pin_mid + $stream_pin_span / 2}]]
 
 # AXI4-Lite, its clock and reset, and the test ports enter at the north edge, over the register file.
 set_io_pin_constraint -pin_names [port_names {axil_* clk_axil rst_axil_n test_mode scan_en scan_in* scan_out* mbist_*}] \

@@ -35,6 +35,9 @@ save_stage 3_1_global_place
 
 estimate_parasitics -placement
 
+# Each input and output port gets a buffer at its pin, so that no port wire reaches far into the logic.
+buffer_ports -inputs -outputs
+
 # scan_en, test_mode and mbist_en are held by case analysis and would keep every load unbuffered without
 # -case_ports. The Liberty limit of 2.5 ns lets a one-fold gate drive half a millimetre, so repair keeps
 # 60% of it in hand and no edge is slower than 1 ns.

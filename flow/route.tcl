@@ -17,9 +17,9 @@ set block [ord::get_db_block]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
-# About 1,500 nets cross each line across the macro columns, and between the columns only Metal2, Metal4 and
-# TopMetal1 run upright. The cuts are therefore smaller than placement's, with some room kept on Metal2 and
-# Metal3 for pin access, and none on the layers above.
+# Up to about 1,300 nets cross a line through a table group and a FIFO macro, and there only Metal2 and Metal4
+# in the central column and TopMetal1 run upright. The cuts are therefore smaller than placement's, with some
+# room kept on Metal2 and Metal3 for pin access, and none on the layers above.
 set_global_routing_layer_adjustment Metal2 0.15
 set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.0
@@ -33,6 +33,46 @@ global_route -congestion_report_file $congestion_report -verbose
 
 estimate_parasitics -global_routing
 write_stage_summary 5_1_global_route_before_repair
+
+# ------------------------------------------------------------------------------
+# Core reset tree
+# ------------------------------------------------------------------------------
+
+# The core reset reaches nearly every register, and setup repair on the placed layout grows its tree into
+# chains of small buffers that miss recovery by the routed lengths. Its buffers are removed here, so that
+# repair builds the tree again from the global routes. The walk starts after the test bypass mux.
+proc reset_tree_buffers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] && ![$inst isDoNotTouch]} {
+            lappend found [$inst getName] {*}[reset_tree_buffers [[$inst findITerm X] getNet]]
+        }
+    }
+    return $found
+}
+
+set reset_root ""
+set reset_flop [$block findInst {u_core_reset.held_n$_DFF_PN0_}]
+if {$reset_flop eq "NULL"} { error "the core reset register was not found" }
+foreach iterm [[[$reset_flop findITerm Q] getNet] getITerms] {
+    if {[string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]]} {
+        set reset_root [[[$iterm getInst] findITerm X] getNet]
+    }
+}
+if {$reset_root eq ""} { error "the core reset's bypass mux was not found" }
+set reset_buffers [reset_tree_buffers $reset_root]
+puts "Removing [llength $reset_buffers] buffers of the core reset tree"
+if {[llength $reset_buffers]} {
+    global_route -start_incremental
+    remove_buffers {*}$reset_buffers
+    repair_design -case_ports -slew_margin 60
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+    estimate_parasitics -global_routing
+}
 
 # ------------------------------------------------------------------------------
 # Repair on global routes

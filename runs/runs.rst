@@ -6,11 +6,13 @@
 Layout runs
 ============
 
-Each row is one run of the flow from committed files. Slack is at the slow
-corner (1.08 V, 125 C) with 5% derate and 0.24 ns of setup uncertainty, by
-ideal clocks before the clock tree. Area is the standard-cell area after the
-stage, macros excluded. Overflow and DRC count are given once the router has
-run.
+Each row is one run of the flow, from committed files or, where the commit
+says so, with local changes to the flow. Slack is at the slow corner (1.08 V,
+125 C) with 5% derate and 0.24 ns of setup uncertainty, by ideal clocks before
+the clock tree and propagated clocks after it. Hold is the worse of the slow
+and fast corners once the tree is built. Area is the standard-cell area after
+the stage, macros excluded. Overflow and DRC count are given once the router
+has run.
 
 .. table:: Table 1. Runs
 
@@ -19,6 +21,19 @@ run.
    ==== ======== ============ ======== ======== ======== ======== ===== ========== =================================
    1    c477cec  placement    -0.149   -0.149   -0.607   n/a      n/a   1.581      first synthesis, HDR_DEPTH = 2
    2    22650ed  placement    -0.241   -0.308   -0.668   n/a      n/a   1.343      HDR_DEPTH = 1
+   3    22650ed+ route        0.460    0.000    0.036    2,997    4,922 1.484      first route, one table column
+   4    a452a5c+ global route n/a      n/a      n/a      33,396   n/a   n/a        tables in two groups, placement's cuts
+   5    3b2854f+ route        -0.093   -0.093   0.101    2,504    1,897 1.478      channel blockages, reset tree rebuilt
+   6    48adad5+ global route -3.858   -191.694 -3.170   31,052   n/a   n/a        port regions, before repair
+   7    48adad5+ route        -0.093   -0.093   0.101    2,504    1,067 1.478      run 5 routed to the end
+   7    48adad5+ ECO          0.457    0.000    -0.138   n/a      2,934 1.484      ECO on run 7, not kept
    ==== ======== ============ ======== ======== ======== ======== ===== ========== =================================
 
-Records: ``01_sizing.rst`` for runs 1 and 2.
+A commit marked + had local changes to the flow files. Slack, hold and
+overflow of the route rows are those at global route, after repair, and the
+DRC count is the router's at the end of detailed routing (run 5 was stopped
+during it). The ECO row gives slack from the global routes after its own
+detailed routing, since extraction refuses a layout with shorts.
+
+Records: ``01_sizing.rst`` for runs 1 and 2, ``02_first_route.rst`` for
+runs 3 to 7.
