@@ -599,12 +599,13 @@ crossings.
 ============
 
 The outline is a 2:1 rectangle with its long side north-south, sized for 54%
-utilization of the core by cells and macros. The figures of this section are
-provisional until RTL freeze, when the measured cell area fixes them. The
-macros cover 8 x 685.49 x 219.77 um2 + 8 x 784.48 x 118.78 um2 = 1.95 mm2.
-With 1.05 mm2 of standard cells after the trees and repair, the core is
-(1.95 + 1.05) / 0.54 = 5.56 mm2, or 1,667 by 3,335 um. The unit estimates of
-section 2 give 1.15 mm2 of cells and a core of 1,694 by 3,388 um.
+utilization of the core by cells and macros. The floorplan stage computes it
+from the synthesized netlist: the cell area with scan flip-flops swapped in,
+times 1.20 for repair, tree and hold cells, plus the macros' 1.95 mm2
+(8 x 685.49 x 219.77 um2 + 8 x 784.48 x 118.78 um2), over 0.54. At
+HDR_DEPTH = 1 that gives a core of 1,794.72 by 3,591.00 um in a die of
+1,814.88 by 3,613.68 um (run 2 of the run records). The figures are fixed as
+numbers at RTL freeze.
 
 The payload FIFOs form a column at the west edge, ports 0 to 7 from north to
 south, in four pairs. In each pair the upper macro is in R0 and the lower in
@@ -615,18 +616,19 @@ between pairs 1 and 2 is widened to 80 um for the clock trunk. The column is
 um north and south. A channel can widen to 355 um before the column fills the
 core height. By the estimates each channel is about 65% full.
 
-The table macros form a column at the east edge, centred on the die's height,
-in four facing pairs (match ways, context halves, bitmap banks 0 and 1, banks
-2 and 3) with 100 um channels that hold their wrappers and the stages of
-their pair. The column is 4 x (2 x 118.78 + 100) + 3 x 40 = 1,470 um tall.
-The two columns and their halos take 685.49 + 784.48 + 2 x 20 = 1,510 um of
-the core width, which leaves a central column of about 160 um. It holds the
-arbiter, the engine's update logic, the read registers of the FIFO read bus
-and the header queues, which also use the free areas north and south of the
-engine column. The packer and ``gva_desc_out`` sit south of the engine
-column, and the AXI4-Lite slave, register file, counters and BIST controller
-north of it. Only R0 and MX are used, each macro keeps a 20 um halo, and the
-placed density map sets the final channel widths.
+The table macros stand at the east edge in two groups of facing pairs with
+140 um channels: the match ways and the context halves at the north-east, and
+the four bitmap banks at the south-east. The east half between the two groups
+is left to the engine's stages, the arbiter, the header queues and the
+packer, with ``gva_desc_out`` beside the east pins. A single column of tables
+centred on the die's height, as first planned, stretched the engine between
+the arbiter and the packer, and its wires together with the FIFO read buses
+crossed every horizontal line through both macro columns about 1,260 times
+on average, more than the tracks beside the macros could carry (second run
+record). The split halved that figure. The AXI4-Lite slave, register file,
+counters and BIST controller sit in the north. Only R0 and MX are used, each
+macro keeps a 20 um halo, and the channels carry soft blockages at their
+mouths.
 
 Table 11 gives the pins by edge.
 
@@ -636,7 +638,7 @@ Table 11 gives the pins by edge.
    Edge  Pins  Ports
    ===== ===== =====================================================================
    west  98    rxN_* at the channel of their FIFO pair, clk and rst_n at the middle
-   east  142   pay_* and desc_*, south of the engine column
+   east  142   pay_* and desc_*, between the two table groups
    north 145   axil_*, clk_axil, rst_axil_n, test_mode, scan_en, scan_in, scan_out,
                mbist_en, mbist_done, mbist_fail
    south 0
