@@ -6,6 +6,7 @@ include tools/tools.mk
 .DEFAULT_GOAL := all
 include scripts/checks.mk
 include model/model.mk
+include tb/bench.mk
 include scripts/ci.mk
 
 DESIGN  ?= design.json
