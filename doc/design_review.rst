@@ -11,7 +11,7 @@ the requirements and the plan, and who reported faults that they could show
 with a concrete case. The changed plan was reviewed again in the same way,
 which gave DR-13 to DR-16. Table 1 gives each fault, its severity, the fix now
 in the Bearberry-GVA design specification, and the test or run that covers
-it. Runs marked as planned are not yet in the testbench.
+it.
 
 .. list-table:: Table 1. Review results
    :header-rows: 1
@@ -70,14 +70,14 @@ it. Runs marked as planned are not yet in the testbench.
      - serious
      - After ``rst_n`` the engine writes zero into all words of its eight
        macros, and no port is ready until that sweep has ended.
-     - bench run (planned): resets
+     - bench run resets
    * - DR-6
      - A table read posted before ``rst_axil_n`` was granted after it, and its
        data was returned as the answer to a new counter read.
      - serious
      - On the AXI4-Lite reset the core withdraws an operation that has not
        been granted and drops the result of one that has.
-     - bench run (planned): resets
+     - bench run resets
    * - DR-7
      - mbist_en acted on the macros alone, so the parsers, engine and packer
        went on working on March data, and functional accesses could meet a
@@ -93,7 +93,7 @@ it. Runs marked as planned are not yet in the testbench.
      - serious
      - Only block IDs 1 to 16 behind the current one are stale. Any other ID
        closes the current block with its missing count and opens the new one.
-     - bench run (planned): streams
+     - bench run streams
    * - DR-9
      - The unit table summed to 34,300 cells and 10,170 flip-flops, not the
        stated 31,000 and 8,900, and it left out the clock and scan_en trees
@@ -142,7 +142,7 @@ it. Runs marked as planned are not yet in the testbench.
        becomes the packer's command store. A bypass from the engine to an idle
        packer keeps the header latency within its limit. HDR_DEPTH only
        covers the wait for a grant, at most 8 requesters of 8 cycles.
-     - bench run (planned): mixed, and bench run latency
+     - bench runs mixed and latency
    * - DR-14
      - A forced window advance closed the block, so one lost packet early in
        a long block closed it while most of the block was still arriving, and
@@ -151,7 +151,7 @@ it. Runs marked as planned are not yet in the testbench.
      - A forced advance keeps the block open and clears the words that leave
        the window. The packets that it skipped are counted as missing when the
        block is closed.
-     - bench run (planned): streams
+     - bench run streams
    * - DR-15
      - Cycle 7 examined one bitmap word. When a late packet completed a word
        while the next word was already full, the window moved by one word and
@@ -160,7 +160,7 @@ it. Runs marked as planned are not yet in the testbench.
      - serious
      - All four bank words are registered in cycle 6, and cycle 7 advances
        over all consecutive full words.
-     - bench run (planned): streams
+     - bench run streams
    * - DR-16
      - A camera that restarts its block count soon after starting, to an ID 1
        to 16 below the current block, had its packets taken as stale, and its
@@ -169,4 +169,43 @@ it. Runs marked as planned are not yet in the testbench.
      - STREAM_CLEAR sets the stream's context and bitmap words to zero in one
        grant slot, and software issues it before each restart of a camera's
        block count.
-     - bench run (planned): host
+     - bench run streams (restart after STREAM_CLEAR)
+   * - DR-17
+     - Found by the stream model: a forced advance pushed a lost packet out of
+       the window, and a trailer then completed the block by the first-missing
+       test, so the loss never reached a missing count.
+     - serious
+     - A block completes only when RECEIVED reaches LAST + 1. A block with a
+       skipped hole stays open and its CLOSE reports the loss.
+     - Murphi stream model; bench run streams; engine unit test
+   * - DR-18
+     - Found by the stream model: a block reaching packet ID 2^20 - 1 moved
+       BASE to 2^14, which the 14-bit field wrapped to 0, and a repeated packet
+       was then placed a second time.
+     - serious
+     - Packet IDs of 2^20 - 1 and above are discarded.
+     - Murphi stream model; bench run streams
+   * - DR-19
+     - The payload FIFO was to be freed at the end of each frame. Each port
+       then needed room for two full frames (740 words against 512), and every
+       second long frame was lost at line rate.
+     - serious
+     - The packer frees the FIFO after each segment.
+     - bench run large
+   * - DR-20
+     - The header latency counted from the queue head left out the 7 cycles in
+       which the parser holds a header until its last payload word is in the
+       FIFO, so a bench that measured from the last byte found 20 cycles.
+     - minor
+     - The interface specification states the 7-cycle admission delay, the
+       limit runs from the queue head, and the bench fails if the end-to-end
+       count exceeds 20.
+     - bench run latency
+   * - DR-21
+     - An AXI4-Lite reset that withdrew a table operation in the cycle of its
+       grant left the operation running while the register file took it for
+       withdrawn.
+     - serious
+     - The register file tracks a grant that arrives with its cancel and
+       drops its result.
+     - bench run resets
