@@ -54,7 +54,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=saturate",
@@ -66,7 +66,8 @@
       "+test=streams",
       "+test=mixed",
       "+test=resets",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
