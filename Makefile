@@ -8,6 +8,7 @@ include scripts/checks.mk
 include model/model.mk
 include tb/bench.mk
 include scripts/ci.mk
+include scripts/signoff_checks.mk
 
 DESIGN  ?= design.json
 RESULTS ?= build/gva
@@ -27,7 +28,7 @@ IMAGE       := runs/layout.png
 export PYTHON_EXE
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route eco finish views image check-floorplan clean FORCE
+.PHONY: all synth floorplan place cts route eco finish views image check-floorplan signoff clean FORCE
 
 all: place
 
@@ -162,3 +163,18 @@ check-floorplan: $(RESULTS)/3_place.odb
 
 clean:
 	rm -rf $(RESULTS)
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The release run: the whole layout from the checkout, the sign-off command in every mode, then the
+# project's own checks on the final layout. Every step runs, and the target fails if any of them failed.
+signoff: finish views image
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory scan-check NETLIST=$(RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory reset-check NETLIST=$(RESULTS)/6_final.v || status=1; \
+	GVA_DEF=$(RESULTS)/6_final.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) --no-print-directory check-clock check-trunk check-em || status=1; \
+	exit $$status

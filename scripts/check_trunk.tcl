@@ -1,0 +1,207 @@
+# ==============================================================================
+# check_trunk.tcl: width of the routed clock trunk wires
+# ==============================================================================
+
+# Run as: GVA_DEF=build/gva/6_final.def openroad -no_init -exit scripts/check_trunk.tcl
+
+set failures 0
+
+proc verdict {ok name detail} {
+    global failures
+    if {!$ok} { incr failures }
+    puts [format "%-4s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+}
+
+proc finish {} {
+    global failures
+    puts [expr {$failures ? "TRUNK CHECK FAIL ($failures)" : "TRUNK CHECK PASS"}]
+    exit [expr {$failures ? 1 : 0}]
+}
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+set clock_port   [expr {[info exists ::env(GVA_CLOCK_PORT)] ? $::env(GVA_CLOCK_PORT) : "clk"}]
+set width_factor 2.0
+set levels       2
+set buffers      {sg13g2_buf_* sg13g2_inv_*}
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+if {![info exists ::env(GVA_DEF)] || ![file exists $::env(GVA_DEF)]} {
+    verdict 0 input "GVA_DEF names no layout"
+    finish
+}
+set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+if {[catch {
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
+    read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+    read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+    read_def $::env(GVA_DEF)
+} message]} {
+    verdict 0 input "can't read $::env(GVA_DEF): $message"
+    finish
+}
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Trunk nets
+# ------------------------------------------------------------------------------
+
+proc is_buffer {inst} {
+    foreach pattern $::buffers {
+        if {[string match $pattern [[$inst getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
+# Nets driven by the buffers and inverters that a net feeds.
+proc next_level {net} {
+    set nets {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || ![is_buffer [$iterm getInst]]} continue
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+    }
+    return $nets
+}
+
+set port [$block findBTerm $clock_port]
+if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    verdict 0 input "no net on the $clock_port pin"
+    finish
+}
+set level_nets [list [$port getNet]]
+set trunk [list [list 0 [$port getNet]]]
+for {set level 1} {$level <= $levels} {incr level} {
+    set found {}
+    foreach net $level_nets { lappend found {*}[next_level $net] }
+    if {![llength $found]} {
+        verdict 0 input "the $clock_port tree has no buffer level $level"
+        finish
+    }
+    foreach net $found { lappend trunk [list $level $net] }
+    set level_nets $found
+}
+
+# ------------------------------------------------------------------------------
+# Segment widths
+# ------------------------------------------------------------------------------
+
+proc least_width {layer} {
+    set least [$layer getMinWidth]
+    expr {$least > 0 ? $least : [$layer getWidth]}
+}
+
+# The wire of a path takes the width of its nondefault rule, or the layer's own width where the path has
+# no rule (as on the router's tapers to a pin). Patches (RECT) are not wire segments and are only counted.
+proc segments {net} {
+    global dbu
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return -code error "[$net getName] is not routed" }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set found {}
+    set patches 0
+    set layer ""
+    set rule ""
+    set previous ""
+    while 1 {
+        set opcode [$decoder next]
+        if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+        switch -- $opcode \
+            $odb::dbWireDecoder_PATH - \
+            $odb::dbWireDecoder_JUNCTION - \
+            $odb::dbWireDecoder_SHORT {
+                set layer [$decoder getLayer]
+                set rule ""
+                set previous ""
+            } \
+            $odb::dbWireDecoder_RULE {
+                set rule [$decoder getRule]
+            } \
+            $odb::dbWireDecoder_POINT - \
+            $odb::dbWireDecoder_POINT_EXT {
+                set point [$decoder getPoint]
+                if {$previous ne "" && $point ne $previous} {
+                    set width [expr {$rule eq "" ? [$layer getWidth] : [$rule getWidth]}]
+                    lappend found [list $layer $width $previous $point]
+                }
+                set previous [lrange $point 0 1]
+            } \
+            $odb::dbWireDecoder_VIA - \
+            $odb::dbWireDecoder_TECH_VIA {
+                set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+                set top [$via getTopLayer]
+                set layer [expr {[$top getName] eq [$layer getName] ? [$via getBottomLayer] : $top}]
+                if {$rule ne ""} {
+                    set rule [[$rule getNonDefaultRule] getLayerRule $layer]
+                    if {$rule eq "NULL"} { set rule "" }
+                }
+            } \
+            $odb::dbWireDecoder_RECT {
+                incr patches
+            }
+    }
+    list $found $patches
+}
+
+puts ""
+puts "Trunk of $clock_port to buffer level $levels, widths in um against [format %.1f $width_factor] times the layer's minimum"
+puts [format "%-5s %-22s %-9s %8s %8s %8s %6s %9s %7s  %s" level net rule segments narrow "short um" patch narrowest need layer where]
+foreach entry $trunk {
+    lassign $entry level net
+    if {[catch { segments $net } result]} {
+        verdict 0 [$net getName] $result
+        continue
+    }
+    lassign $result found patches
+    if {![llength $found]} {
+        verdict 0 [$net getName] "no wire segments"
+        continue
+    }
+    set narrow 0
+    set narrow_length 0.0
+    set worst ""
+    foreach segment $found {
+        lassign $segment layer width from to
+        set need [expr {$width_factor * [least_width $layer]}]
+        set ratio [expr {double($width) / $need}]
+        set length [expr {(abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])) / double($dbu)}]
+        if {$width < $need} {
+            incr narrow
+            set narrow_length [expr {$narrow_length + $length}]
+        }
+        # Of the narrowest segments, the longest is shown.
+        if {$worst eq "" || $ratio < [lindex $worst 0] || ($ratio == [lindex $worst 0] && $length > [lindex $worst 6])} {
+            set worst [list $ratio $layer $width $need $from $to $length]
+        }
+    }
+    lassign $worst ratio layer width need from to length
+    set ndr [$net getNonDefaultRule]
+    set where [format "(%.2f %.2f)-(%.2f %.2f)" {*}[lmap value [concat $from $to] { expr {$value / double($dbu)} }]]
+    puts [format "%-5d %-22s %-9s %8d %8d %8.1f %6d %9.3f %7.3f  %s %s" $level [$net getName] \
+              [expr {$ndr eq "NULL" ? "-" : [$ndr getName]}] [llength $found] $narrow $narrow_length $patches \
+              [expr {$width / double($dbu)}] [expr {$need / double($dbu)}] [$layer getName] $where]
+    lappend results [list [$net getName] $narrow $narrow_length $width $need $layer]
+}
+puts ""
+
+foreach result $results {
+    lassign $result name narrow narrow_length width need layer
+    verdict [expr {!$narrow}] $name [format "narrowest %.3f um on %s against %.3f um, %d segments (%.1f um) below" \
+                                         [expr {$width / double($dbu)}] [$layer getName] [expr {$need / double($dbu)}] $narrow $narrow_length]
+}
+
+puts ""
+puts "trunk_nets [llength $trunk]"
+puts "trunk_narrow_segments [tcl::mathop::+ {*}[lmap result $results { lindex $result 1 }]]"
+puts [format "trunk_narrow_length_um %.1f" [tcl::mathop::+ 0.0 {*}[lmap result $results { lindex $result 2 }]]]
+finish
