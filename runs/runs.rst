@@ -22,6 +22,7 @@ has run.
    1    c477cec  placement    -0.149   -0.149   -0.607   n/a      n/a   1.581      first synthesis, HDR_DEPTH = 2
    2    22650ed  placement    -0.241   -0.308   -0.668   n/a      n/a   1.343      HDR_DEPTH = 1
    3    22650ed+ route        0.460    0.000    0.036    2,997    4,922 1.484      first route, one table column
+   3    22650ed+ sign-off     -0.415   -0.749   0.013    n/a      2,731 1.487      first full sign-off (extracted)
    4    a452a5c+ global route n/a      n/a      n/a      33,396   n/a   n/a        tables in two groups, placement's cuts
    5    3b2854f+ route        -0.093   -0.093   0.101    2,504    1,897 1.478      channel blockages, reset tree rebuilt
    6    48adad5+ global route -3.858   -191.694 -3.170   31,052   n/a   n/a        port regions, before repair
@@ -36,4 +37,5 @@ during it). The ECO row gives slack from the global routes after its own
 detailed routing, since extraction refuses a layout with shorts.
 
 Records: ``01_sizing.rst`` for runs 1 and 2, ``02_first_route.rst`` for
-runs 3 to 7.
+runs 3 to 7, ``03_first_signoff.rst`` for the sign-off run on run 3, whose
+DRC count is the sign-off deck's.
