@@ -624,8 +624,8 @@ packer, with ``gva_desc_out`` beside the east pins. A single column of tables
 centred on the die's height, as first planned, stretched the engine between
 the arbiter and the packer, and its wires together with the FIFO read buses
 crossed every horizontal line through both macro columns about 1,260 times
-on average, more than the tracks beside the macros could carry (second run
-record). The split halved that figure. The AXI4-Lite slave, register file,
+on average, more than the tracks beside the macros could carry (run record of the
+first route). The split halved that figure. The AXI4-Lite slave, register file,
 counters and BIST controller sit in the north. Only R0 and MX are used, each
 macro keeps a 20 um halo, and the channels carry soft blockages at their
 mouths.
