@@ -1273,6 +1273,70 @@ module gva_tb;
     wait_drain();
     model.finish();
     check_counters();
+
+    run_limits();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: errors, field and count limits
+  // ---------------------------------------------------------------------------
+
+  // Window orders that leave bit 14 of every word for last, a block closed
+  // with exactly 256 packets received, MISSING beyond 2^28, and wide block IDs
+  // and stream numbers, with the descriptor stream held back.
+  task automatic run_limits();
+    gvsp_frame frame;
+    camera     wide[PORTS];
+    int        late[$];
+
+    // Single-byte frames, with and without a bad FCS
+    for (int p = 0; p < PORTS; p++) begin
+      frame = camera_next(cameras[p], 10);
+      frame.truncate_to = 1;
+      send(p, frame, 20, 0, p[0]);
+    end
+    wait_drain();
+    model.finish();
+    check_counters();
+
+    for (int p = 0; p < PORTS; p++) begin
+      add_camera(p, 255 - 16 * p, wide[p]);
+      wide[p].block = {rng.next(), rng.next()} | (64'd1 << 34);
+    end
+    desc_ready_percent = 30;
+
+    // Bit 14 of each window word arrives last
+    late = '{14, 78, 142, 206};
+    for (int p = 0; p <= 255; p++) begin
+      if (p inside {late}) continue;
+      if (p != 255) send_packet(wide[0], p, p == 0 ? FORMAT_LEADER : FORMAT_PAYLOAD, 1 + p % 3);
+      send_packet(wide[1], p, p == 0 ? FORMAT_LEADER : FORMAT_PAYLOAD, 1 + p % 3);
+    end
+    foreach (late[i]) begin
+      send_packet(wide[0], late[i], FORMAT_PAYLOAD, 2);
+      send_packet(wide[1], late[i], FORMAT_PAYLOAD, 2);
+    end
+
+    // Port 0 closes with 256 received and LAST 300, port 1 with none missing
+    send_packet(wide[0], 300, FORMAT_PAYLOAD, 2);
+    for (int p = 0; p < 2; p++) begin
+      wide[p].block++;
+      send_packet(wide[p], 0, FORMAT_LEADER, 3);
+    end
+
+    // Each block of the other ports holds only packet 2^20 - 2 and closes
+    // with 2^20 - 2 missing, so 264 closes bring MISSING above 2^28.
+    for (int n = 0; n < 45; n++) begin
+      for (int p = 2; p < PORTS; p++) begin
+        send_packet(wide[p], 32'h000F_FFFE, FORMAT_PAYLOAD, n % 2);
+        wide[p].block++;
+      end
+    end
+    wait_drain();
+    desc_ready_percent = 100;
+    model.finish();
+    check_counters();
+    for (int p = 0; p < PORTS; p++) check_stream_state(wide[p].stream);
   endtask
 
   // ---------------------------------------------------------------------------
