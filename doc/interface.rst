@@ -481,7 +481,7 @@ From the fifth clk edge after mbist_en rises the core is held in reset, no port 
 March C- test runs over all 16 SRAM macros (both ports of each payload FIFO).
 mbist_done rises when the test has ended and stays high with mbist_fail while
 mbist_en is high. mbist_fail is high if any read returned a wrong word. Both
-outputs are 0 while mbist_en is low. The test takes 10,254 clk cycles from the rise of mbist_en to mbist_done.
+outputs are 0 while mbist_en is low. With test_mode low and mbist_en raised after the core has left reset, the test takes 10,254 clk cycles from the rise of mbist_en to mbist_done.
 After mbist_en falls the core stays in reset until ``rst_n`` has been
 asserted and released, and the sweep then clears the tables again.
 
@@ -508,7 +508,8 @@ resource.
    rst_n during a segment or descriptor          the beat in progress is abandoned (tvalid falls)
    rst_n during an AXI4-Lite access              the access is answered SLVERR once the slave can
                                                  respond (after it is out of its own reset)
-   rst_axil_n during an AXI4-Lite access         the access is abandoned; no response is given
+   rst_axil_n during an AXI4-Lite access         the access is abandoned with no response; a write
+                                                 may or may not have taken effect
    rst_axil_n with a table operation waiting     withdrawn if not taken by the engine, otherwise
                                                  done with its result discarded
    ============================================= =====================================================
