@@ -68,15 +68,23 @@ if {[array size fifo] != 8 || [array size table] != 8} {
 # Outline
 # ------------------------------------------------------------------------------
 
-# Until RTL freeze the outline follows the netlist: its cells with scan flops in place of plain ones, and
-# the share that placement repair, the clock tree and hold repair add. At freeze the outline is fixed.
+# The outline is fixed at RTL freeze (RTL of commit 325f36a). It was derived once from that netlist: its
+# cells with scan flops in place of plain ones measure 1,272,615 um2, the 16 macros 1,950,645 um2, and a
+# growth of 1.20 for placement repair, the clock tree and hold repair gives 1,527,138 um2 of cells. At 54%
+# utilization the core needs 6,440,812 um2, which at 2:1 (long side north-south) and rounded up to whole
+# sites and rows is 3,739 sites by 950 rows, 1,794.72 x 3,591.00 um. The netlist's measured figures are
+# printed below for comparison, and a netlist that has grown out of the outline stops the stage.
 set layout_growth      1.20
 set target_utilization 0.54
+set core_sites         3739
+set core_rows          950
 
 set planned_cell_area [expr {$cell_area * $layout_growth}]
-set core_area   [expr {($macro_area + $planned_cell_area) / $target_utilization}]
-set core_rows   [expr {int(ceil(sqrt(2.0 * $core_area) / $row_height))}]
-set core_sites  [expr {int(ceil(sqrt($core_area / 2.0) / $site_width))}]
+set needed_area [expr {($macro_area + $planned_cell_area) / $target_utilization}]
+if {$needed_area > 1.02 * $core_sites * $site_width * $core_rows * $row_height} {
+    error [format "the netlist needs %.0f um2 of core at %.0f%%, more than the frozen outline gives" \
+               $needed_area [expr {100 * $target_utilization}]]
+}
 
 # Margins of whole track pitches (0.48 across, 0.42 up) and whole rows keep tracks and rows on the cells' grid.
 set margin_x 10.08

@@ -96,7 +96,7 @@ verdict [expr {$unplaced == 0}] placed "$unplaced instances unplaced"
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 verdict [expr {$utilization >= $target_utilization - $utilization_below && $utilization <= $target_utilization + $utilization_above}] \
-    utilization [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.2f x %.2f um), target %.0f%% provisional" \
+    utilization [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.2f x %.2f um), target %.0f%% at the outline fixed at RTL freeze" \
                      $utilization $cell_area $macro_area [um [$core dx]] [um [$core dy]] $target_utilization]
 
 set ratio [expr {double([$die dy]) / [$die dx]}]

@@ -17,7 +17,7 @@ EQUIV_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
              $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: tools-check test mutants check-place equiv-place early
+.PHONY: tools-check test coverage mutants check-place equiv-place early
 
 # ------------------------------------------------------------------------------
 # Tools
@@ -33,6 +33,10 @@ tools-check:
 # A run with --only or --early gets its own folder, since every run empties its folder first.
 test:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_OUT)/signoff-ci -j $(THREADS)
+
+# Line and branch coverage of all bench runs together, at least 90% of each.
+coverage:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only coverage --out $(CI_OUT)/signoff-coverage -j $(THREADS)
 
 mutants:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only mutants --out $(CI_OUT)/signoff-mutants -j $(THREADS)
