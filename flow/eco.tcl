@@ -21,17 +21,7 @@ set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.0
 # What is left to mend
 # ------------------------------------------------------------------------------
 
-# Shorts that the router left stop extraction, and timing then falls back on the global routes' estimate. A
-# second detailed_route call on such a route did not converge, so it is not tried here.
-proc wire_parasitics {} {
-    global platform
-    if {[catch { extract_parasitics -ext_model_file $platform/rcx_patterns.rules } message]} {
-        puts "Extraction refused ($message): timing from the global routes"
-        estimate_parasitics -global_routing
-    }
-}
-
-wire_parasitics
+wire_parasitics 5_eco_before
 write_stage_summary 5_eco_before
 
 set setup_worst [expr {min([lindex [corner_slack slow max] 0], [lindex [corner_slack fast max] 0])}]
@@ -39,7 +29,10 @@ set hold_worst  [expr {min([lindex [corner_slack slow min] 0], [lindex [corner_s
 set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 puts [format "Before the ECO: setup %.3f ns, hold %.3f ns, %d limit misses" $setup_worst $hold_worst $limit_misses]
 
-if {$setup_worst >= 0.0 && $hold_worst >= 0.0 && $limit_misses == 0} {
+# Sign-off's extraction reads hold a few picoseconds apart from the flow's, so hold under 20 ps is mended.
+# Every repair that would move cells reroutes its nets, so each one runs only where its figure misses.
+set hold_floor 0.02
+if {$setup_worst >= 0.0 && $hold_worst >= $hold_floor && $limit_misses == 0} {
     puts "Nothing to mend: the routed layout is kept as it is"
     save_stage 5_eco
     write_stage_summary 5_eco
@@ -63,10 +56,22 @@ remove_fillers
 set before [cell_states]
 
 global_route -start_incremental
-repair_design -case_ports -slew_margin 60
+if {$limit_misses} { repair_design -case_ports -slew_margin 20 }
 if {$setup_worst < 0.0} { repair_timing -setup -setup_margin 0.0 }
-repair_timing -hold -hold_margin 0.1
+if {$hold_worst < $hold_floor} { repair_timing -hold -hold_margin [expr {$hold_floor + 0.01}] }
+
+# Unchanged cells are locked while the new and resized ones are legalized, so that no other wire moves.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 
 set touched {}
 foreach inst [$block getInsts] {
@@ -95,5 +100,5 @@ global_connect
 check_placement
 save_stage 5_eco
 
-wire_parasitics
+wire_parasitics 5_eco
 write_stage_summary 5_eco

@@ -46,11 +46,7 @@ exec $::env(PYTHON_EXE) $flow_dir/stream_gds.py \
 # Reports
 # ------------------------------------------------------------------------------
 
-# Shorts that the router left stop extraction, and timing then comes from the global routes.
-if {[catch { extract_parasitics -ext_model_file $platform/rcx_patterns.rules } message]} {
-    puts "Extraction refused ($message): timing from the global routes"
-    estimate_parasitics -global_routing
-}
+wire_parasitics 6_final
 write_stage_summary 6_final
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $results_dir/reports/6_final_paths.txt
 report_checks -path_delay min -group_path_count 5 >> $results_dir/reports/6_final_paths.txt

@@ -209,6 +209,20 @@ proc mean {values} {
     expr {$sum / max(1, [llength $values])}
 }
 
+# Extraction of the routed wires. The extracted parasitics reach timing only through a SPEF, so they are
+# written and read back. A layout with shorts refuses extraction, and timing then falls back on the global
+# routes, which the log says.
+proc wire_parasitics {stage} {
+    global platform results_dir
+    if {[catch { extract_parasitics -ext_model_file $platform/rcx_patterns.rules } message]} {
+        puts "Extraction refused ($message): timing from the global routes"
+        estimate_parasitics -global_routing
+        return
+    }
+    write_spef $results_dir/$stage.spef
+    read_spef $results_dir/$stage.spef
+}
+
 # Slack at both corners, clock arrivals, utilization and cell count of a stage.
 proc write_stage_summary {stage} {
     global results_dir

@@ -27,10 +27,7 @@ set_layer_values
 # Parasitics
 # ------------------------------------------------------------------------------
 
-if {[catch { extract_parasitics -ext_model_file $platform/rcx_patterns.rules } message]} {
-    puts "Extraction refused ($message): views timed from the global routes"
-    estimate_parasitics -global_routing
-}
+wire_parasitics gva_$corner
 
 # ------------------------------------------------------------------------------
 # Views
