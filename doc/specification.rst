@@ -599,22 +599,24 @@ crossings.
 ============
 
 The outline is a 2:1 rectangle with its long side north-south, sized for 54%
-utilization of the core by cells and macros. The floorplan stage computes it
-from the synthesized netlist: the cell area with scan flip-flops swapped in,
-times 1.20 for repair, tree and hold cells, plus the macros' 1.95 mm2
-(8 x 685.49 x 219.77 um2 + 8 x 784.48 x 118.78 um2), over 0.54. At
-HDR_DEPTH = 1 that gives a core of 1,794.72 by 3,591.00 um in a die of
-1,814.88 by 3,613.68 um (run 2 of the run records). The figures are fixed as
-numbers at RTL freeze.
+utilization of the core by cells and macros. It was derived once from the
+netlist of the RTL freeze (commit 325f36a): the cell area with scan flip-flops
+swapped in (1,272,615 um2), times 1.20 for repair, tree and hold cells, plus
+the macros' 1.95 mm2 (8 x 685.49 x 219.77 um2 + 8 x 784.48 x 118.78 um2),
+over 0.54. That gives a core of 1,794.72 by 3,591.00 um in a die of
+1,814.88 by 3,613.68 um, 3,739 sites by 950 rows. The floorplan stage holds
+these as numbers and stops if a netlist outgrows them.
 
 The payload FIFOs form a column at the west edge, ports 0 to 7 from north to
 south, in four pairs. In each pair the upper macro is in R0 and the lower in
-MX, so both face a 250 um channel that holds the two ports' parsers, FIFO
+MX, so both face a 330 um channel that holds the two ports' parsers, FIFO
 control and read registers. Pairs are 40 um apart (two halos), and the gap
 between pairs 1 and 2 is widened to 80 um for the clock trunk. The column is
-4 x (2 x 219.77 + 250) + 2 x 40 + 80 = 2,918 um tall, which leaves about 210
-um north and south. A channel can widen to 355 um before the column fills the
-core height. By the estimates each channel is about 65% full.
+4 x (2 x 219.77 + 330) + 2 x 40 + 80 = 3,238 um tall, which leaves about 176
+um north and south. Every macro pin lies on the channel side, so each channel
+mouth carries the traffic of two ports east. With 250 um channels the mouths
+of the two middle pairs overflowed at global route by 675 tracks (run 8 of
+the run records), and with 330 um by 24 tracks (run 9).
 
 The table macros stand at the east edge in two groups of facing pairs with
 140 um channels: the match ways and the context halves at the north-east, and

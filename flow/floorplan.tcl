@@ -148,7 +148,7 @@ if {$central_column < 120.0} {
 
 # Payload FIFOs at the west edge, ports 0 to 7 from north to south, in pairs that face a shared channel.
 # The gap between pairs 1 and 2 is wider, for the clock trunk from the west pin.
-set fifo_channel   250.0
+set fifo_channel   330.0
 set fifo_pair_gap  [expr {2 * $macro_halo}]
 set clock_gap      80.0
 set fifo_pair_h    [expr {2 * $fifo_h + $fifo_channel}]
