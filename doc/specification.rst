@@ -712,6 +712,13 @@ taps. TopMetal1 allows 15 mA/um in the LEF, or 5.0 mA/um at the peak
 workload, so a strap under a tap that carries the tap's current both ways
 needs 1 um of width for each 10 mA at the tap.
 
+The technology LEF gives the via limits (DCCURRENTDENSITY of Via1 to Via4,
+TopVia1 and TopVia2) as bare numbers. They are read as milliamperes per cut,
+since the SG13G2 Process Specification, in its table of maximum current
+densities of metal lines, contacts and vias, gives the same figures in mA/Via
+(0.4 for Via1 to Via4, 1.4 for TopVia1, 10 for TopVia2). Read per square
+micron, the Via4 limit would be about 11 times tighter.
+
 Memory BIST accesses all 16 macros in each cycle. By the typical-corner
 Liberty energies (about 40 pJ per FIFO access and 55 pJ per table access) the
 macros then draw about 95 mW, against about 18 mW at the peak workload. The
