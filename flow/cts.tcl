@@ -1,5 +1,5 @@
 # ==============================================================================
-# cts.tcl: clock trees, timing repair and legal placement
+# cts.tcl: clock trunk and trees, timing repair, legal placement
 # ==============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -48,49 +48,123 @@ foreach port [lsort -integer [array names group_pins]] {
     [$inst findITerm X] connect $net
     foreach iterm $group_pins($port) { $iterm connect $net }
 }
+
+# ------------------------------------------------------------------------------
+# Trunk, spine and ribs
+# ------------------------------------------------------------------------------
+
+source $flow_dir/clock_trunk.tcl
+
 global_connect
 detailed_placement
+foreach inst $trunk_insts { $inst setPlacementStatus FIRM }
+
+# The nets from the clk pin to the taps are routed at twice the width and spacing.
+create_ndr -name clock_double -width *2 -spacing *2
+foreach net [concat [list $clock_net] $trunk_nets] {
+    assign_ndr -ndr clock_double -net [$net getName]
+}
 
 # ------------------------------------------------------------------------------
 # Trees
 # ------------------------------------------------------------------------------
 
-# The Liberty fanout limit of 8 binds the clock too. The tree builder spends skew on timing unless bounded.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.25 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -apply_ndr none
-
-# ------------------------------------------------------------------------------
-# Root rule
-# ------------------------------------------------------------------------------
-
-# The nets from the clk pin down to the second buffer level are routed at twice the width and spacing.
-proc driven_nets {net} {
-    set nets {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-        lappend nets [[$inst findITerm X] getNet]
+# Only the nets listed get a tree: the taps, every gated clock and clk_axil. Left off the list, the trunk
+# would be buffered again and the registers behind a gate would hang on the gate alone. The gated clocks
+# are built first, so that the trees above them allow for the delay behind each gate.
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
     }
-    return $nets
 }
+set root_nets [concat [lmap net $tap_nets { $net getName }] [list [[[$block findBTerm clk_axil] getNet] getName]]]
 
-create_ndr -name clock_double -width *2 -spacing *2
-set first_level [driven_nets $clock_net]
-set root_nets [concat [list $clock_net] $first_level]
-foreach net $first_level { lappend root_nets {*}[driven_nets $net] }
-foreach net $root_nets {
-    assign_ndr -ndr clock_double -net [$net getName]
-}
-puts "Root rule on [llength $root_nets] nets: [lmap net $root_nets { $net getName }]"
-
-# ------------------------------------------------------------------------------
-# clk_axil arrival
-# ------------------------------------------------------------------------------
+# The Liberty fanout limit of 8 binds the clock too. The tree builder spends skew on timing unless bounded.
+set tree_options {-sink_clustering_size 8 -max_skew 0.25 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+                  -apply_ndr none}
+clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
+clock_tree_synthesis -clk_nets $root_nets {*}$tree_options
 
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Tap balance
+# ------------------------------------------------------------------------------
+
+# Taps near the junction come well ahead of those at the ends of the spine. Each tap whose sinks arrive
+# early gets a delay cell at its input, round by round, until the middles of all taps' arrival ranges lie
+# within the shortest delay cell of the latest.
+proc tree_arrivals {net} {
+    set arrivals {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+            lappend arrivals {*}[tree_arrivals [[$inst findITerm X] getNet]]
+        } elseif {$master eq "sg13g2_slgcp_1"} {
+            lappend arrivals {*}[tree_arrivals [[$inst findITerm GCLK] getNet]]
+        } else {
+            lappend arrivals [get_property [sta_pin $iterm] arrival_max_rise]
+        }
+    }
+    return $arrivals
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc net_loads {net} {
+    set loads {}
+    if {$net eq "NULL" || [llength [$net getBTerms]]} { return $loads }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    }
+    return $loads
+}
+
+# Delays of the cells at the slow corner, longest first, with 20 ps in hand.
+proc delay_cell {gap} {
+    foreach {cell delay} {sg13g2_dlygate4sd3_1 0.58 sg13g2_dlygate4sd2_1 0.30 sg13g2_dlygate4sd1_1 0.20 sg13g2_buf_2 0.08} {
+        if {$gap >= $delay} { return $cell }
+    }
+    return ""
+}
+
+set tap_drivers [lmap net $tap_nets { [net_driver $net] getInst }]
+set pads {}
+for {set round 0} {$round < 8} {incr round} {
+    set middles {}
+    foreach inst $tap_drivers {
+        set arrivals [tree_arrivals [[$inst findITerm X] getNet]]
+        lappend middles [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2}]
+    }
+    set latest [tcl::mathfunc::max {*}$middles]
+    set added 0
+    foreach inst $tap_drivers middle $middles {
+        set cell [delay_cell [expr {$latest - $middle}]]
+        if {$cell eq ""} continue
+        set box [$inst getBBox]
+        lappend pads [insert_buffer -buffer_cell $cell -load_pins [sta_pin [$inst findITerm A]] \
+                          -location [list [um [$box xMin]] [um [$box yMin]]] \
+                          -buffer_name [$inst getName]_delay -net_name [$inst getName]_delay]
+        incr added
+    }
+    puts [format "Tap balance round %d: latest middle %.3f ns, %d delay cells" $round $latest $added]
+    if {!$added} break
+    estimate_parasitics -placement
+}
+
+# ------------------------------------------------------------------------------
+# clk_axil arrival
+# ------------------------------------------------------------------------------
 
 # The clk_axil tree is shallower, so delay cells at its port bring its mean arrival to that of clk.
 proc arrival_gap {} {
@@ -102,13 +176,11 @@ set axil_pin [lindex [[$block findBTerm clk_axil] getBPins] 0]
 set pin_box  [lindex [$axil_pin getBoxes] 0]
 set pad_x    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set pad_y    [expr {[$pin_box yMin] / double($dbu) - 20.0}]
-set pads     {}
 for {set round 0} {$round < 6} {incr round} {
     set gap [arrival_gap]
     puts [format "clk_axil arrives %.3f ns before clk" $gap]
-    if {$gap < 0.05} break
-    set cell [expr {$gap > 0.45 ? "sg13g2_dlygate4sd3_1" : $gap > 0.25 ? "sg13g2_dlygate4sd2_1" :
-                    $gap > 0.12 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+    set cell [delay_cell $gap]
+    if {$cell eq ""} break
     set axil_net [[$block findBTerm clk_axil] getNet]
     lappend pads [insert_buffer -buffer_cell $cell -net [$axil_net getName] -location [list $pad_x $pad_y] \
                       -buffer_name clk_axil_pad_buffer -net_name clk_axil_pad]
@@ -147,6 +219,7 @@ for {set round 0} {$round < 3} {incr round} {
 
 detailed_placement
 if {[llength $pads]} { set_dont_touch $pads }
+set_dont_touch [get_cells {clk_junction clk_spine_* clk_rib_* clk_tap_*}]
 
 write_stage_summary 4_1_cts_tree
 save_stage 4_1_cts_tree
@@ -183,22 +256,6 @@ proc buffer_runs {least} {
         if {[llength $run] > $least} { lappend runs [lmap item $run { $item getName }] }
     }
     return $runs
-}
-
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return ""
-}
-
-proc net_loads {net} {
-    set loads {}
-    if {$net eq "NULL" || [llength [$net getBTerms]]} { return $loads }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} { lappend loads $iterm }
-    }
-    return $loads
 }
 
 set runs [buffer_runs 8]
