@@ -25,6 +25,9 @@ proc finish {} {
 set clock_port   [expr {[info exists ::env(GVA_CLOCK_PORT)] ? $::env(GVA_CLOCK_PORT) : "clk"}]
 set width_factor 2.0
 set levels       2
+# The router narrows a wire to the pin's own width where it enters a pin. A narrow segment whose both ends lie
+# within this reach of a pin shape of the net is counted as such a taper, listed, and not failed.
+set taper_reach  3.0
 set buffers      {sg13g2_buf_* sg13g2_inv_*}
 
 # ------------------------------------------------------------------------------
@@ -153,9 +156,33 @@ proc segments {net} {
     list $found $patches
 }
 
+# Pin shapes of a net in database units, as {xmin ymin xmax ymax}.
+proc pin_boxes {net} {
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] { lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+        }
+    }
+    return $boxes
+}
+
+proc near_pin {point boxes reach} {
+    lassign $point x y
+    foreach box $boxes {
+        lassign $box lx ly ux uy
+        if {$x >= $lx - $reach && $x <= $ux + $reach && $y >= $ly - $reach && $y <= $uy + $reach} { return 1 }
+    }
+    return 0
+}
+
 puts ""
 puts "Trunk of $clock_port to buffer level $levels, widths in um against [format %.1f $width_factor] times the layer's minimum"
-puts [format "%-5s %-22s %-9s %8s %8s %8s %6s %9s %7s  %s" level net rule segments narrow "short um" patch narrowest need layer where]
+puts [format "%-5s %-22s %-9s %8s %8s %8s %6s %9s %7s  %s" level net rule segments tapers narrow "short um" narrowest need "layer where"]
 foreach entry $trunk {
     lassign $entry level net
     if {[catch { segments $net } result]} {
@@ -169,39 +196,49 @@ foreach entry $trunk {
     }
     set narrow 0
     set narrow_length 0.0
+    set tapers 0
+    set boxes [pin_boxes $net]
+    set reach [expr {$taper_reach * $dbu}]
     set worst ""
     foreach segment $found {
         lassign $segment layer width from to
         set need [expr {$width_factor * [least_width $layer]}]
-        set ratio [expr {double($width) / $need}]
-        set length [expr {(abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])) / double($dbu)}]
-        if {$width < $need} {
-            incr narrow
-            set narrow_length [expr {$narrow_length + $length}]
+        if {$width >= $need} continue
+        if {[near_pin $from $boxes $reach] && [near_pin $to $boxes $reach]} {
+            incr tapers
+            continue
         }
-        # Of the narrowest segments, the longest is shown.
-        if {$worst eq "" || $ratio < [lindex $worst 0] || ($ratio == [lindex $worst 0] && $length > [lindex $worst 6])} {
-            set worst [list $ratio $layer $width $need $from $to $length]
+        set length [expr {(abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])) / double($dbu)}]
+        incr narrow
+        set narrow_length [expr {$narrow_length + $length}]
+        # Of the narrow segments away from pins, the longest is shown.
+        if {$worst eq "" || $length > [lindex $worst 4]} {
+            set worst [list $layer $width $need $from $length $to]
         }
     }
-    lassign $worst ratio layer width need from to length
     set ndr [$net getNonDefaultRule]
-    set where [format "(%.2f %.2f)-(%.2f %.2f)" {*}[lmap value [concat $from $to] { expr {$value / double($dbu)} }]]
-    puts [format "%-5d %-22s %-9s %8d %8d %8.1f %6d %9.3f %7.3f  %s %s" $level [$net getName] \
-              [expr {$ndr eq "NULL" ? "-" : [$ndr getName]}] [llength $found] $narrow $narrow_length $patches \
-              [expr {$width / double($dbu)}] [expr {$need / double($dbu)}] [$layer getName] $where]
-    lappend results [list [$net getName] $narrow $narrow_length $width $need $layer]
+    if {$worst eq ""} {
+        set detail "-"
+    } else {
+        lassign $worst layer width need from length to
+        set detail [format "%.3f %.3f %s (%.2f %.2f)-(%.2f %.2f)" [expr {$width / double($dbu)}] [expr {$need / double($dbu)}] \
+                        [$layer getName] {*}[lmap value [concat $from $to] { expr {$value / double($dbu)} }]]
+    }
+    puts [format "%-5d %-22s %-9s %8d %8d %8d %8.1f  %s" $level [$net getName] \
+              [expr {$ndr eq "NULL" ? "-" : [$ndr getName]}] [llength $found] $tapers $narrow $narrow_length $detail]
+    lappend results [list [$net getName] $narrow $narrow_length $tapers]
 }
 puts ""
 
 foreach result $results {
-    lassign $result name narrow narrow_length width need layer
-    verdict [expr {!$narrow}] $name [format "narrowest %.3f um on %s against %.3f um, %d segments (%.1f um) below" \
-                                         [expr {$width / double($dbu)}] [$layer getName] [expr {$need / double($dbu)}] $narrow $narrow_length]
+    lassign $result name narrow narrow_length tapers
+    verdict [expr {!$narrow}] $name [format "%d segments (%.1f um) below %.1f times the minimum width away from pins, %d tapers at pins" \
+                                         $narrow $narrow_length $width_factor $tapers]
 }
 
 puts ""
 puts "trunk_nets [llength $trunk]"
+puts "trunk_tapers [tcl::mathop::+ {*}[lmap result $results { lindex $result 3 }]]"
 puts "trunk_narrow_segments [tcl::mathop::+ {*}[lmap result $results { lindex $result 1 }]]"
 puts [format "trunk_narrow_length_um %.1f" [tcl::mathop::+ 0.0 {*}[lmap result $results { lindex $result 2 }]]]
 finish
