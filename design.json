@@ -60,7 +60,7 @@
       "+test=saturate",
       "+test=latency",
       "+test=large",
-      "+test=mbist",
+      "+test=mbist +sram_fault=g_port3.u_fifo:300:5:1",
       "+test=errors",
       "+test=registers",
       "+test=streams",

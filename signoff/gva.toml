@@ -69,8 +69,11 @@ sdc  = ["constraints/gva_mbist.sdc"]
 # Macros
 # ------------------------------------------------------------------------------
 
+# The bench's own model of the FIFO macro holds a stuck-at cell on request (+sram_fault), so that the BIST
+# is seen to fail on a faulty memory.
 [[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = "tb/sram_2p_model.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

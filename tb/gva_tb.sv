@@ -1126,14 +1126,49 @@ module gva_tb;
   // Run: mbist
   // ---------------------------------------------------------------------------
 
+  // +sram_fault names stuck-at cells for the SRAM models, which match the
+  // letters and digits of their instance paths. The BIST must then fail, and
+  // a port whose FIFO holds a fault is left idle.
+  string sram_fault;
+
+  initial if (!$value$plusargs("sram_fault=%s", sram_fault)) sram_fault = "";
+
+  function automatic string path_letters(string text);
+    string result;
+    result = "";
+    for (int i = 0; i < text.len(); i++) begin
+      byte c;
+      c = text.getc(i);
+      if ((c >= "a" && c <= "z") || (c >= "A" && c <= "Z") || (c >= "0" && c <= "9"))
+        result = $sformatf("%s%c", result, c);
+    end
+    return result;
+  endfunction
+
+  function automatic bit fifo_faulty(int port);
+    string list;
+    string part;
+    list = path_letters(sram_fault);
+    part = path_letters($sformatf("g_port%0d.u_fifo", port));
+    for (int i = 0; i + part.len() <= list.len(); i++)
+      if (list.substr(i, i + part.len() - 1) == part) return 1;
+    return 0;
+  endfunction
+
   task automatic run_mbist();
     longint start;
+    bit     faulty;
+    int     quiet;
 
+    faulty = sram_fault != "";
+    quiet = 0;
+    for (int p = 0; p < PORTS; p++) if (fifo_faulty(p)) quiet++;
+    if (faulty) $display("SRAM faults %s, %0d ports idle", sram_fault, quiet);
     start_core();
     if (mbist_done || mbist_fail) fail("mbist_done or mbist_fail high with mbist_en low");
     setup_cameras(1);
     for (int n = 0; n < 10; n++)
-      for (int p = 0; p < PORTS; p++) send(p, camera_next(cameras[p], rng.range(4, 64)), 20);
+      for (int p = 0; p < PORTS; p++) if (!fifo_faulty(p)) send(p, camera_next(cameras[p], rng.range(4, 64)), 20);
 
     // Entered in mid-traffic
     wait_cycles(300);
@@ -1146,11 +1181,11 @@ module gva_tb;
     end
     if (!mbist_done) fail("mbist_done never rose");
     else if (cycle - start != 10254) fail($sformatf("BIST took %0d cycles, expected 10254", cycle - start));
-    $display("BIST took %0d cycles", cycle - start);
-    if (mbist_fail) fail("mbist_fail high");
+    $display("BIST took %0d cycles, mbist_fail %0d", cycle - start, mbist_fail);
+    if (mbist_fail != faulty) fail($sformatf("mbist_fail %0d with %s", mbist_fail, faulty ? "a faulty SRAM" : "no SRAM fault"));
     for (int p = 0; p < PORTS; p++) mac_queue[p].delete();
     wait_cycles(20);
-    if (!mbist_done || mbist_fail) fail("mbist_done fell or mbist_fail rose while mbist_en is high");
+    if (!mbist_done || mbist_fail != faulty) fail("mbist_done or mbist_fail changed while mbist_en is high");
     mbist_en <= 1'b0;
     wait_cycles(4);
     if (mbist_done || mbist_fail) fail("mbist_done or mbist_fail high after mbist_en fell");
@@ -1166,7 +1201,7 @@ module gva_tb;
     cameras.delete();
     setup_cameras(1);
     for (int n = 0; n < 20; n++)
-      for (int p = 0; p < PORTS; p++) send(p, camera_next(cameras[p], rng.range(4, 300)), 20);
+      for (int p = 0; p < PORTS; p++) if (!fifo_faulty(p)) send(p, camera_next(cameras[p], rng.range(4, 300)), 20);
     wait_drain();
     model.finish();
     check_counters();
@@ -1818,6 +1853,8 @@ module gva_tb;
     bit [63:0]   entry;
     bit [31:0]   command;
     int          first_packet;
+    int          cut_operations;
+    longint      start;
 
     start_core();
     setup_cameras(1);
@@ -1977,6 +2014,49 @@ module gva_tb;
     end
     check_counters();
 
+    // rst_axil_n in each cycle of an OP_CMD write, until the write is answered
+    // first. A CONTEXT_READ that the write started is withdrawn or its result
+    // dropped, so OP_DONE stays clear and OP_DATA keeps its value. Its result
+    // would arrive in cycle 8 of a slot granted after the write, at least four
+    // cycles after a cut that comes before the write response, so the 3-cycle
+    // allowance cannot apply.
+    cut_operations = 0;
+    for (int k = 0; k < 40; k++) begin
+      for (int i = 0; i < 4; i++) write_register(REG_OP_DATA0 + 12'(4 * i), {16'hC07D, 8'(k), 8'(i)});
+      request = new;
+      request.write = 1;
+      request.write_address = REG_OP_CMD;
+      request.wdata = op_command(OP_CONTEXT_READ, 0, 0, 100 + k);
+      request.axil_reset_at = k;
+      probe = new;
+      probe.read = 1;
+      probe.read_address = REG_STATUS;
+      probe.at_release = 1;
+      axil_queue.push_back(request);
+      axil_queue.push_back(probe);
+      wait_request(request);
+      if (!request.abandoned) begin
+        axil_queue.delete();
+        if (k < 3) fail($sformatf("OP_CMD write of %0d cycles", k));
+        break;
+      end
+      wait_request(probe);
+      if (probe.rresp != OKAY) fail("first read after rst_axil_n");
+      for (int i = 0; i < 100; i++) begin
+        read_register(REG_STATUS, data);
+        if (!data[1]) break;
+      end
+      if (data[1]) fail("OP_BUSY stays set after rst_axil_n");
+      read_register(REG_OP_CMD, command);
+      if (command == request.wdata) begin
+        cut_operations++;
+        if (data[2]) fail($sformatf("OP_DONE set by a CONTEXT_READ cut by rst_axil_n in cycle %0d", k));
+        for (int i = 0; i < 4; i++) expect_register(REG_OP_DATA0 + 12'(4 * i), {16'hC07D, 8'(k), 8'(i)});
+      end
+      $display("OP_CMD write cut by rst_axil_n in cycle %0d: %s", k, command == request.wdata ? "taken" : "lost");
+    end
+    if (cut_operations == 0) fail("no OP_CMD write took effect before rst_axil_n cut it");
+
     // rst_axil_n in each cycle of a read and of a write in turn, until the
     // access ends before the reset
     for (int w = 0; w < 2; w++) begin
@@ -2040,6 +2120,37 @@ module gva_tb;
       check_counters();
       restart_cameras();
     end
+
+    // Memory BIST with no fault, left through rst_n
+    wait_drain();
+    mbist_en <= 1'b1;
+    start = cycle;
+    while (!mbist_done && cycle - start < 15000) @(posedge clk);
+    if (!mbist_done || mbist_fail) fail($sformatf("BIST without a fault: mbist_done %0d, mbist_fail %0d", mbist_done, mbist_fail));
+    mbist_en <= 1'b0;
+    wait_cycles(4);
+    core_reset_start = 4;
+    wait_cycles(12);
+    wait_ready();
+
+    // rst_n in mid-test, with mbist_en falling while it is low. By then every
+    // table word holds the ones of the second March element, which the sweep
+    // must clear.
+    mbist_en <= 1'b1;
+    wait_cycles(1200);
+    core_reset_start = 4;
+    while (rst_n) @(posedge clk);
+    wait_cycles(2);
+    mbist_en <= 1'b0;
+    wait_ready();
+    for (int way = 0; way < 2; way++) begin
+      check_read_op(OP_MATCH_READ, way, 0, 0);
+      check_read_op(OP_MATCH_READ, way, 0, 255);
+    end
+    check_stream_state(0);
+    check_stream_state(255);
+    restart_cameras();
+
     background_traffic(6);
     wait_drain();
     model.finish();
