@@ -482,6 +482,10 @@ March C- test runs over all 16 SRAM macros (both ports of each payload FIFO).
 mbist_done rises when the test has ended and stays high with mbist_fail while
 mbist_en is high. mbist_fail is high if any read returned a wrong word. Both
 outputs are 0 while mbist_en is low. With test_mode low and mbist_en raised after the core has left reset, the test takes 10,254 clk cycles from the rise of mbist_en to mbist_done.
+With test_mode low and mbist_en already high when ``rst_n`` is released, as
+on a tester that holds it through the reset, the test starts once the reset
+synchronizer has released (3 cycles) and mbist_done rises 10,257 clk cycles
+after the release.
 After mbist_en falls the core stays in reset until ``rst_n`` has been
 asserted and released, and the sweep then clears the tables again.
 
