@@ -131,7 +131,8 @@ set tap_nets     {}
 
 proc add_buffer {cell name x y input_net} {
     global block db trunk_insts
-    set inst [odb::dbInst_create $block [$db findMaster $cell] $name]
+    # A netlist may not hold a cell and a net of one name, so the buffer takes a suffix.
+    set inst [odb::dbInst_create $block [$db findMaster $cell] ${name}_buffer]
     $inst setLocation [to_dbu $x] [to_dbu $y]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input_net

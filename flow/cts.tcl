@@ -154,7 +154,7 @@ for {set round 0} {$round < 8} {incr round} {
         set box [$inst getBBox]
         lappend pads [insert_buffer -buffer_cell $cell -load_pins [sta_pin [$inst findITerm A]] \
                           -location [list [um [$box xMin]] [um [$box yMin]]] \
-                          -buffer_name [$inst getName]_delay -net_name [$inst getName]_delay]
+                          -buffer_name [$inst getName]_delay -net_name [$inst getName]_delayed]
         incr added
     }
     puts [format "Tap balance round %d: latest middle %.3f ns, %d delay cells" $round $latest $added]
@@ -219,7 +219,7 @@ for {set round 0} {$round < 3} {incr round} {
 
 detailed_placement
 if {[llength $pads]} { set_dont_touch $pads }
-set_dont_touch [get_cells {clk_junction clk_spine_* clk_rib_* clk_tap_*}]
+set_dont_touch [get_cells {clk_junction_buffer clk_spine_* clk_rib_* clk_tap_*}]
 
 write_stage_summary 4_1_cts_tree
 save_stage 4_1_cts_tree

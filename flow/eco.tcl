@@ -21,29 +21,30 @@ set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.0
 # What is left to mend
 # ------------------------------------------------------------------------------
 
-wire_parasitics 5_eco_before
-write_stage_summary 5_eco_before
+# Sign-off extracts each corner with its own rules, and read fast-corner hold up to 60 ps below the flow's
+# single extraction, so hold under 60 ps is mended.
+set hold_floor 0.06
 
-set setup_worst [expr {min([lindex [corner_slack slow max] 0], [lindex [corner_slack fast max] 0])}]
-set hold_worst  [expr {min([lindex [corner_slack slow min] 0], [lindex [corner_slack fast min] 0])}]
-set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
-puts [format "Before the ECO: setup %.3f ns, hold %.3f ns, %d limit misses" $setup_worst $hold_worst $limit_misses]
+# A macro input wired round its macro to a pin on the far side keeps a slow edge, however its driver is
+# sized, since the wire is long past any buffer that repair puts near the driver. Pins whose slowest edge
+# exceeds 0.4 ns, about two thirds of the fast corner's limit, get a buffer beside the pin.
+set macro_slew_most 0.4
 
-# Sign-off's extraction reads hold a few picoseconds apart from the flow's, so hold under 20 ps is mended.
-# Every repair that would move cells reroutes its nets, so each one runs only where its figure misses.
-set hold_floor 0.02
-if {$setup_worst >= 0.0 && $hold_worst >= $hold_floor && $limit_misses == 0} {
-    puts "Nothing to mend: the routed layout is kept as it is"
-    save_stage 5_eco
-    write_stage_summary 5_eco
-    return
+proc slow_macro_pins {} {
+    global macro_slew_most
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[[$iterm getNet] getSigType] in {POWER GROUND CLOCK}} continue
+            if {[get_property [sta_pin $iterm] slew_max] > $macro_slew_most} { lappend found $iterm }
+        }
+    }
+    return $found
 }
 
-# ------------------------------------------------------------------------------
-# Repair
-# ------------------------------------------------------------------------------
-
-# Each cell's master and place before the repair, so that the nets of new, resized or moved cells are found.
+# Each cell's master and place, so that the nets of new, resized or moved cells are found.
 proc cell_states {} {
     set states {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -52,53 +53,87 @@ proc cell_states {} {
     return $states
 }
 
-remove_fillers
-set before [cell_states]
-
-global_route -start_incremental
-if {$limit_misses} { repair_design -case_ports -slew_margin 20 }
-if {$setup_worst < 0.0} { repair_timing -setup -setup_margin 0.0 }
-if {$hold_worst < $hold_floor} { repair_timing -hold -hold_margin [expr {$hold_floor + 0.01}] }
-
-# Unchanged cells are locked while the new and resized ones are legalized, so that no other wire moves.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    set name [$inst getName]
-    if {![dict exists $before $name]} continue
-    if {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc cell_state {inst} {
+    list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
 
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+# ------------------------------------------------------------------------------
+# Rounds
+# ------------------------------------------------------------------------------
+
+# A round repairs only the figures that miss, legalizes the new and resized cells with all others locked,
+# and routes the touched nets again. The new wires can slow another pin, so up to three rounds run.
+set dbu [$block getDbUnitsPerMicron]
+set buffer_index 0
+set stage 5_eco_before
+for {set round 0} {$round < 3} {incr round} {
+    wire_parasitics $stage
+    if {$round == 0} { write_stage_summary 5_eco_before }
+
+    set setup_worst [expr {min([lindex [corner_slack slow max] 0], [lindex [corner_slack fast max] 0])}]
+    set hold_worst  [expr {min([lindex [corner_slack slow min] 0], [lindex [corner_slack fast min] 0])}]
+    set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+                                + [sta::max_fanout_violation_count]}]
+    set slow_pins [slow_macro_pins]
+    puts [format "ECO round %d: setup %.3f ns, hold %.3f ns, %d limit misses, %d slow macro pins" \
+              $round $setup_worst $hold_worst $limit_misses [llength $slow_pins]]
+    if {$setup_worst >= 0.0 && $hold_worst >= $hold_floor && $limit_misses == 0 && ![llength $slow_pins]} break
+
+    remove_fillers
+    set before [cell_states]
+    global_route -start_incremental
+
+    # The buffer goes 25 um out from the macro's edge, past the halo, on the side of the pin.
+    foreach iterm $slow_pins {
+        set macro [[$iterm getInst] getBBox]
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+        set y [expr {[$pin yMin] - [$macro yMin] < [$macro yMax] - [$pin yMax]
+                     ? [$macro yMin] / double($dbu) - 25.0 : [$macro yMax] / double($dbu) + 25.0}]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [sta_pin $iterm] -location [list $x $y] \
+            -buffer_name eco_pin_buffer_$buffer_index -net_name eco_pin_net_$buffer_index
+        incr buffer_index
     }
+    if {$limit_misses || [llength $slow_pins]} { repair_design -case_ports -slew_margin 20 }
+    if {$setup_worst < 0.0} { repair_timing -setup -setup_margin 0.0 }
+    if {$hold_worst < $hold_floor} { repair_timing -hold -hold_margin [expr {$hold_floor + 0.01}] }
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+        }
+    }
+    puts "ECO round $round touched [dict size $touched] nets"
+
+    # Wires of touched nets are routed again from the start, so that no stub stays at a moved pin.
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $results_dir/reports/5_eco_drc.rpt \
+        -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    set stage 5_eco_round_$round
 }
-puts "The ECO touched [dict size $touched] nets"
 
-# Wires of touched nets are routed again from the start, so that no stub stays at a moved pin.
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-global_route -end_incremental
-
-detailed_route -output_drc $results_dir/reports/5_eco_drc.rpt \
-    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
-
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
 check_placement
 save_stage 5_eco
-
 wire_parasitics 5_eco
 write_stage_summary 5_eco
