@@ -650,30 +650,44 @@ Table 11 gives the pins by edge.
 =============
 
 The clk pin enters at the middle of the west edge, in the gap between FIFO
-pairs 1 and 2. A trunk runs east through that gap to the central column, a
-spine runs north and south along the column on Metal4, and ribs run east and
-west along the macro channels on Metal3, so the tree does not cross a macro.
-Root, trunk, spine and ribs, down to the second buffer level, are routed at
-twice the minimum width by a non-default rule, and the tree builder is given
-the rib taps as its roots. The longest path from the pin to a rib tap is about
-3 mm.
+pairs 1 and 2. The gap holds no cells, so the pin drives the trunk unbuffered
+east through it to a junction buffer in the middle of the central column. A
+spine of sg13g2_buf_16 stages, at most 450 um apart, runs north and south
+along the column, and at each rib's height a rib driver starts a rib east or
+west, with a repeater every 450 um. Ribs run along the middle of every macro
+channel and of every free band beside the macro columns, cut into bands of at
+most 400 um, so no clock wire crosses a macro: six ribs on the west and nine
+on the east. Each sink goes to the nearest rib on its side of the spine, and
+each rib's sinks are split at their median until no group holds more than
+200. A tap buffer (sg13g2_buf_8) at the centre of each group, and the driver of
+each FIFO macro group, are the roots that the tree builder is given: first
+the nets behind the clock gates, then the taps, so that the trees above the
+gates allow for them. Delay cells in front of the early taps then bring every
+tap's mid-arrival within one buffer delay of the latest. Root, trunk, spine
+and ribs are routed at twice the minimum width and spacing by a non-default
+rule. The router chooses their layers.
 
-Table 12 gives the insertion delay budget at the slow corner.
+Table 12 gives the insertion delay budget at the slow corner against the
+tree of run 11 of the run records, timed on the flow's extraction. An
+sg13g2_buf_16 stage costs 0.13 to 0.2 ns there, so the taps are reached a
+little later than planned, and the taps that drive the shallow trees are
+padded up to the deep ones.
 
 .. table:: Table 12. Insertion delay budget
 
-   ========================================== =======
-   Segment                                    Delay
-   ========================================== =======
-   pin to rib taps (trunk, spine, ribs)       0.9 ns
-   clock gate (sg13g2_slgcp_1)                0.4 ns
-   leaf tree, three levels at fanout 8        1.2 ns
-   total, against the limit of 3.0 ns         2.5 ns
-   ========================================== =======
+   ========================================== ======== ================
+   Segment                                    Planned  Run 11
+   ========================================== ======== ================
+   pin to rib taps (trunk, spine, ribs)       0.9 ns   0.85 to 1.10 ns
+   delay cells in front of early taps         none     up to 1.3 ns
+   clock gate (sg13g2_slgcp_1)                0.4 ns   about 0.2 ns
+   leaf tree, three levels at fanout 8        1.2 ns   rest
+   latest sink, against the limit of 3.0 ns   2.5 ns   2.84 ns
+   ========================================== ======== ================
 
 The skew of all sinks of both clocks, macro clock pins included, stays within
 0.6 ns at all corners, and within 0.25 ns between each FIFO macro and its
-read registers. The clk_axil tree, about 160 sinks from its north pin, is
+read registers. The clk_axil tree, 117 sinks from its north pin, is
 padded at its root to the mean arrival of clk, so that the synchronous paths
 between the domains and the port budgets see one arrival.
 
