@@ -96,8 +96,9 @@ reason = "scan chains are stitched by placement after the first global placement
 scheme = "reset"
 from   = ["rst_n", "rst_axil_n"]
 modes  = ["func", "mbist"]
-stages = 3
-reason = "asynchronous resets, released through gva_reset_sync: two stages and the register that adds the BIST hold"
+stages   = 3
+gated_by = ["u_mbist.bist_active"]
+reason   = "asynchronous resets, released through gva_reset_sync: two stages and the register that adds the BIST hold, which the running BIST keeps asserted"
 
 [[crossing]]
 scheme = "static"
@@ -114,8 +115,8 @@ workload = "test=workload"
 mode     = "func"
 
 # Five taps per rail under the chip's TopMetal2 straps: for k = 0 to 4, y = H(2k + 1)/10, VDD at
-# (W/2 - 20, y - 15) and VSS at (W/2 + 20, y + 15), on the die of 1,814.88 x 3,613.68 um that the
-# floorplan derives at HDR_DEPTH = 1. The die is fixed at RTL freeze.
+# (W/2 - 20, y - 15) and VSS at (W/2 + 20, y + 15), on the die of 1,814.88 x 3,613.68 um fixed at RTL
+# freeze.
 sources.VDD = [["TopMetal1", 887.44, 346.368], ["TopMetal1", 887.44, 1069.104], ["TopMetal1", 887.44, 1791.84],
                ["TopMetal1", 887.44, 2514.576], ["TopMetal1", 887.44, 3237.312]]
 sources.VSS = [["TopMetal1", 927.44, 376.368], ["TopMetal1", 927.44, 1099.104], ["TopMetal1", 927.44, 1821.84],
