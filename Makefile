@@ -176,5 +176,5 @@ signoff: finish views image
 	$(MAKE) --no-print-directory scan-check NETLIST=$(RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory reset-check NETLIST=$(RESULTS)/6_final.v || status=1; \
 	GVA_DEF=$(RESULTS)/6_final.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl || status=1; \
-	$(MAKE) --no-print-directory check-clock check-trunk check-em || status=1; \
+	$(MAKE) -k --no-print-directory check-clock check-trunk check-em || status=1; \
 	exit $$status

@@ -256,6 +256,25 @@ if {[catch { source $settings } message]} {
     verdict [expr {![llength $bad]}] routing_layers [expr {[llength $bad] ? [join $bad "; "] : "settings stop at $top_layer"}]
 }
 
+# Routing layers of a net's wire, from its paths and the upper layers of its vias.
+proc wire_layers {wire} {
+    set layers {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while 1 {
+        set opcode [$decoder next]
+        if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+            dict set layers [$decoder getLayer] 1
+        } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+            dict set layers [[$decoder getVia] getTopLayer] 1
+        } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+            dict set layers [[$decoder getTechVia] getTopLayer] 1
+        }
+    }
+    dict keys $layers
+}
+
 set above {}
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
@@ -266,9 +285,8 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            set layer [$shape getTechLayer]
-            if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} { lappend above "[$net getName] on [$layer getName]" }
+        foreach layer [wire_layers $wire] {
+            if {[$layer getRoutingLevel] > $top_level} { lappend above "[$net getName] on [$layer getName]" }
         }
     }
 }
