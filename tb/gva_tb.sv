@@ -1198,6 +1198,31 @@ module gva_tb;
     core_reset_start = 4;
     wait_cycles(12);
     wait_ready();
+
+    // mbist_en held high through rst_n
+    mbist_en <= 1'b1;
+    wait_cycles(600);
+    core_reset_start = 4;
+    while (rst_n) @(posedge clk);
+    while (!rst_n) @(posedge clk);
+    // The loop ends on the edge that releases rst_n, or on the next one with
+    // the cycle count not yet advanced, so start is the release edge either way.
+    start = cycle;
+    while (!mbist_done && cycle - start < 15000) begin
+      @(posedge clk);
+      if (rx_tready != '0) fail("rx tready high during BIST");
+    end
+    if (!mbist_done) fail("mbist_done never rose after rst_n with mbist_en held high");
+    else if (cycle - start != 10257)
+      fail($sformatf("BIST ended %0d cycles after the release of rst_n, expected 10257", cycle - start));
+    $display("BIST ended %0d cycles after the release of rst_n, mbist_fail %0d", cycle - start, mbist_fail);
+    if (mbist_fail != faulty)
+      fail($sformatf("mbist_fail %0d after rst_n with %s", mbist_fail, faulty ? "a faulty SRAM" : "no SRAM fault"));
+    mbist_en <= 1'b0;
+    wait_cycles(4);
+    core_reset_start = 4;
+    wait_cycles(12);
+    wait_ready();
     cameras.delete();
     setup_cameras(1);
     for (int n = 0; n < 20; n++)
