@@ -170,9 +170,12 @@ clean:
 
 # The release run: the whole layout from the checkout, the sign-off command in every mode, then the
 # project's own checks on the final layout. Every step runs, and the target fails if any of them failed.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_FLAGS ?=
+
 signoff: finish views image
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory scan-check NETLIST=$(RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory reset-check NETLIST=$(RESULTS)/6_final.v || status=1; \
 	GVA_DEF=$(RESULTS)/6_final.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl || status=1; \

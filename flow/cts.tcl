@@ -166,10 +166,14 @@ for {set round 0} {$round < 8} {incr round} {
 # clk_axil arrival
 # ------------------------------------------------------------------------------
 
-# The clk_axil tree is shallower, so delay cells at its port bring its mean arrival to that of clk.
+# The clk_axil tree is shallower, so delay cells at its port bring its mean arrival near that of clk. Routing
+# and repair moved it 0.18 ns later than clk, and its latest sink past the insertion limit, so the pads aim
+# 0.15 ns short of the clk mean.
+set axil_lead 0.15
 proc arrival_gap {} {
+    global axil_lead
     set arrivals [clock_sink_arrivals]
-    expr {[mean [dict get $arrivals clk]] - [mean [dict get $arrivals clk_axil]]}
+    expr {[mean [dict get $arrivals clk]] - [mean [dict get $arrivals clk_axil]] - $axil_lead}
 }
 
 set axil_pin [lindex [[$block findBTerm clk_axil] getBPins] 0]
@@ -178,7 +182,7 @@ set pad_x    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set pad_y    [expr {[$pin_box yMin] / double($dbu) - 20.0}]
 for {set round 0} {$round < 6} {incr round} {
     set gap [arrival_gap]
-    puts [format "clk_axil arrives %.3f ns before clk" $gap]
+    puts [format "clk_axil arrives %.3f ns before its aim" $gap]
     set cell [delay_cell $gap]
     if {$cell eq ""} break
     set axil_net [[$block findBTerm clk_axil] getNet]

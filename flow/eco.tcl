@@ -10,6 +10,7 @@ load_corners 5_route
 set_layer_values
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 # The same cuts as the first global route.
@@ -21,14 +22,34 @@ set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.0
 # What is left to mend
 # ------------------------------------------------------------------------------
 
-# Sign-off extracts each corner with its own rules, and read fast-corner hold up to 60 ps below the flow's
-# single extraction, so hold under 60 ps is mended.
-set hold_floor 0.06
+# Sign-off extracts each corner with its own rules. It read fast-corner hold up to 60 ps below the flow's
+# single extraction, and slow-corner setup up to 0.19 ns below it on long wires, so hold under 60 ps and
+# setup under 0.15 ns are mended.
+set hold_floor  0.06
+set setup_floor 0.15
 
 # A macro input wired round its macro to a pin on the far side keeps a slow edge, however its driver is
-# sized, since the wire is long past any buffer that repair puts near the driver. Pins whose slowest edge
-# exceeds 0.4 ns, about two thirds of the fast corner's limit, get a buffer beside the pin.
-set macro_slew_most 0.4
+# sized, since the wire is long past any buffer that repair puts near the driver. Sign-off's extraction read
+# such edges up to twice as slow as the flow's (0.42 ns at the fast corner against 0.21 ns here), so each
+# macro input whose edge here exceeds 0.25 ns, or whose wire runs over 600 um and three times the distance
+# to its driver, gets a buffer beside the pin.
+set macro_slew_most 0.25
+set detour_least    600.0
+
+proc detour {iterm} {
+    global dbu detour_least
+    set wire [[$iterm getNet] getWire]
+    if {$wire eq "NULL"} { return 0 }
+    set length [expr {[$wire getLength] / double($dbu)}]
+    set pin [$iterm getBBox]
+    foreach other [[$iterm getNet] getITerms] {
+        if {![$other isOutputSignal]} continue
+        set box [$other getBBox]
+        set reach [expr {(abs([$box xMin] - [$pin xMin]) + abs([$box yMin] - [$pin yMin])) / double($dbu)}]
+        return [expr {$length > $detour_least && $length > 3.0 * $reach}]
+    }
+    return 0
+}
 
 proc slow_macro_pins {} {
     global macro_slew_most
@@ -38,7 +59,7 @@ proc slow_macro_pins {} {
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
             if {[[$iterm getNet] getSigType] in {POWER GROUND CLOCK}} continue
-            if {[get_property [sta_pin $iterm] slew_max] > $macro_slew_most} { lappend found $iterm }
+            if {[get_property [sta_pin $iterm] slew_max] > $macro_slew_most || [detour $iterm]} { lappend found $iterm }
         }
     }
     return $found
@@ -63,7 +84,6 @@ proc cell_state {inst} {
 
 # A round repairs only the figures that miss, legalizes the new and resized cells with all others locked,
 # and routes the touched nets again. The new wires can slow another pin, so up to three rounds run.
-set dbu [$block getDbUnitsPerMicron]
 set buffer_index 0
 set stage 5_eco_before
 for {set round 0} {$round < 3} {incr round} {
@@ -77,7 +97,7 @@ for {set round 0} {$round < 3} {incr round} {
     set slow_pins [slow_macro_pins]
     puts [format "ECO round %d: setup %.3f ns, hold %.3f ns, %d limit misses, %d slow macro pins" \
               $round $setup_worst $hold_worst $limit_misses [llength $slow_pins]]
-    if {$setup_worst >= 0.0 && $hold_worst >= $hold_floor && $limit_misses == 0 && ![llength $slow_pins]} break
+    if {$setup_worst >= $setup_floor && $hold_worst >= $hold_floor && $limit_misses == 0 && ![llength $slow_pins]} break
 
     remove_fillers
     set before [cell_states]
@@ -94,8 +114,9 @@ for {set round 0} {$round < 3} {incr round} {
             -buffer_name eco_pin_buffer_$buffer_index -net_name eco_pin_net_$buffer_index
         incr buffer_index
     }
-    if {$limit_misses || [llength $slow_pins]} { repair_design -case_ports -slew_margin 20 }
-    if {$setup_worst < 0.0} { repair_timing -setup -setup_margin 0.0 }
+    if {$limit_misses || [llength $slow_pins]} { repair_design -case_ports -slew_margin 30 -cap_margin 20 }
+    # Setup repair keeps the port buffers, which it would otherwise take out on paths to the outputs.
+    if {$setup_worst < $setup_floor} { repair_timing -setup -setup_margin [expr {$setup_floor + 0.05}] -skip_buffer_removal }
     if {$hold_worst < $hold_floor} { repair_timing -hold -hold_margin [expr {$hold_floor + 0.01}] }
 
     set locked {}

@@ -38,6 +38,29 @@ estimate_parasitics -placement
 # Each input and output port gets a buffer at its pin, so that no port wire reaches far into the logic.
 buffer_ports -inputs -outputs
 
+# buffer_ports passes over ports under case analysis (the test inputs, and outputs such as scan_out and
+# mbist_done that the modes hold constant), so these get a buffer of their own beside the pin. The clock
+# pins are left to the tree.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set port_index 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getName] in {clk clk_axil} || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { set buffered 1 }
+    }
+    if {$buffered || ![llength [$net getITerms]]} continue
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -location [list $x $y] \
+        -buffer_name port_buffer_$port_index -net_name port_net_$port_index
+    incr port_index
+}
+puts "$port_index ports buffered beside their pins"
+
 # scan_en, test_mode and mbist_en are held by case analysis and would keep every load unbuffered without
 # -case_ports. The Liberty limit of 2.5 ns lets a one-fold gate drive half a millimetre, so repair keeps
 # 60% of it in hand and no edge is slower than 1 ns.
