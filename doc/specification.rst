@@ -688,8 +688,10 @@ padded up to the deep ones.
 The skew of all sinks of both clocks, macro clock pins included, stays within
 0.6 ns at all corners, and within 0.25 ns between each FIFO macro and its
 read registers. The clk_axil tree, 117 sinks from its north pin, is
-padded at its root to the mean arrival of clk, so that the synchronous paths
-between the domains and the port budgets see one arrival.
+padded at its root to 0.15 ns short of the mean arrival of clk, so that the
+synchronous paths between the domains and the port budgets see nearly one
+arrival. Routing and repair moved it about 0.18 ns later than clk when it was
+padded to the mean itself, and its latest sink then passed 3.0 ns.
 
 14 Power grid
 =============

@@ -28,6 +28,13 @@ has run.
    6    48adad5+ global route -3.858   -191.694 -3.170   31,052   n/a   n/a        port regions, before repair
    7    48adad5+ route        -0.093   -0.093   0.101    2,504    1,067 1.478      run 5 routed to the end
    7    48adad5+ ECO          0.457    0.000    -0.138   n/a      2,934 1.484      ECO on run 7, not kept
+   8    b114e62  global route 0.009    0.000    0.029    744      n/a   1.472      first release run, clean checkout
+   8    b114e62  sign-off     0.205    0.000    0.015    n/a      0     1.474      release run 1, extracted
+   9    b114e62+ route        -0.079   -0.079   0.100    2        0     1.473      FIFO channels 330 um
+   10   8d43e9a+ global route 0.241    0.000    0.100    3        n/a   1.575      clock trunk, spine and ribs
+   10   8d43e9a+ ECO          0.216    0.000    0.045    n/a      0     1.575      flow extraction, one ECO round
+   11   6d6c47d  ECO          0.058    0.000    0.065    n/a      0     1.598      ECO in rounds, flow extraction
+   11   6d6c47d  sign-off     -0.136   -0.136   0.070    n/a      n/a   1.598      timing checks only, extracted
    ==== ======== ============ ======== ======== ======== ======== ===== ========== =================================
 
 A commit marked + had local changes to the flow files. Slack, hold and
@@ -38,4 +45,7 @@ detailed routing, since extraction refuses a layout with shorts.
 
 Records: ``01_sizing.rst`` for runs 1 and 2, ``02_first_route.rst`` for
 runs 3 to 7, ``03_first_signoff.rst`` for the sign-off run on run 3, whose
-DRC count is the sign-off deck's.
+DRC count is the sign-off deck's, and ``04_release.rst`` for runs 8 to 12.
+From run 8 on, overflow is the count that the route stage's gate reads after
+repair, and sign-off rows give the sign-off deck's DRC count where the run
+included it.
