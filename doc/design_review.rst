@@ -209,3 +209,34 @@ it.
      - The register file tracks a grant that arrives with its cancel and
        drops its result.
      - bench run resets
+   * - DR-22
+     - The layout flow timed the routed layout without its wires, since the
+       extraction reaches timing only through a SPEF. The ECO then mended
+       hold on 809 endpoints that met it (-0.767 ns read, +0.019 ns true).
+     - serious
+     - Extraction is written and read back as a SPEF in the ECO, the final
+       reports and the hand-off views, and the ECO mends only what misses.
+     - release run 1 against the ECO logs (run record of the release runs)
+   * - DR-23
+     - The mouths of the two middle FIFO channels carried the traffic of
+       every pin of a pair on Metal3 and overflowed at global route by 744
+       tracks.
+     - minor
+     - The FIFO channels are 330 um wide instead of 250 um.
+     - global route of runs 8 and 9
+   * - DR-24
+     - Some context-table data pins face away from the engine, and their
+       wires detour round the macro; sign-off read edges of up to 0.79 ns
+       against 0.595 ns there.
+     - minor
+     - The ECO puts a buffer beside each macro input whose edge or detour is
+       over its bound.
+     - sign-off electrical check, runs 8 and 11
+   * - DR-25
+     - The read registers of the lower context macro were placed 360 um from
+       its pins, on the engine's side of the pair, and their read path
+       missed setup by 0.136 ns at sign-off.
+     - minor
+     - The ECO keeps 0.15 ns of setup in hand, which sizes the driver up. The
+       registers are still not kept in the pair's channel.
+     - sign-off slack check, run 11
