@@ -45,7 +45,10 @@ set top_offset     [expr {fmod($top_vdd_centre - $core_lx, $top_pitch) - $top_wi
 # set most of the drop: each rail takes a fifth of Metal5.
 set m5_width  8.0
 set m5_pitch  40.0
-set m4_width  2.0
+
+# Near the taps a single Via4 cut between a Metal5 and a Metal4 strap carried up to 1.009 of its derated
+# limit with 2 um Metal4 straps; at 4 um each crossing holds twice the cuts, and the worst fell to 0.947.
+set m4_width  4.0
 set m4_pitch  50.4
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
