@@ -1,9 +1,9 @@
 .. =============================================================================
-.. 04_release.rst: release runs from a clean checkout, runs 8 to 12
+.. 04_release.rst: release runs from a clean checkout, runs 8 to 13
 .. =============================================================================
 
 ====================================
-Runs 8 to 12: release runs and fixes
+Runs 8 to 13: release runs and fixes
 ====================================
 
 Release run 1 (run 8)
@@ -111,3 +111,68 @@ the placer put its read registers south of the lower context macro, 360 um
 from the pins, and a one-fold buffer drove the wire (1.98 ns edge). The ECO
 sizes it up. Placing the table read registers in their pair's channel would
 remove the cause and is not done.
+
+Release runs 2 and 3 (runs 12 and 13)
+=====================================
+
+Both ran ``make signoff SIGNOFF_FLAGS=--record`` from clean checkouts beside
+the project, so the lock check compared the locked files, with four threads
+for the layout and four for sign-off. Release run 2 (commit 574f068) passed 28
+checks and failed routing on one Metal5 spacing fault that the router had not
+reported (net26747 at 1,014.07, 254.84 um, beside a bitmap macro). Its supply
+EM check failed: one Via4 cut beside a VSS tap carried 1.252 of the derated
+limit, since the ECO buffers had raised the workload's power from 44.5 to
+52.7 mW. Release run 3 (commit 8729673) has 4 um Metal4 straps and ended:
+
+::
+
+   SIGNOFF PASS gva: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  slack        60 of 60 items passed
+   PASS  drc          3 of 3 items passed       drc_violations 0
+   PASS  power        52.87 mW, 23.63 mW of it in the clock tree
+   PASS  ir           0.152% (1.823 mV), fed at the ten taps
+   SCAN SHIFT PASS 16 chains, 1982 cycles
+   RESET CHECK PASS 35 outputs known over cycles 4 to 403 after release
+   FLOORPLAN CHECK PASS
+   CLOCK CHECK slow PASS   insertion 2.873 ns, skew 0.387 ns, FIFO group 0.186 ns
+   TRUNK CHECK PASS
+   EM CHECK PASS           worst 0.947 of the derated limit (Via4)
+
+Table 3 gives the main figures of the three release runs.
+
+.. table:: Table 3. Release runs
+
+   ======================================== ========== ========== ==========
+   Figure                                   Run 8      Run 12     Run 13
+   ======================================== ========== ========== ==========
+   commit                                   b114e62    574f068    8729673
+   sign-off verdict                         FAIL       FAIL       PASS
+   setup, slow corner (ns)                  +0.205     +0.247     +0.130
+   hold, worst corner (ns)                  +0.015     +0.081     +0.098
+   router violations, DRC markers           0, 0       0, 0       0, 0
+   sign-off routing faults                  0          1          0
+   power at the workload (mW)               44.46      52.66      52.87
+   IR drop (%)                              0.147      0.177      0.152
+   clock insertion, slow (ns)               3.223      2.839      2.873
+   clock skew, all sinks, slow (ns)         0.947      0.358      0.387
+   supply EM, worst of derated limit        1.009      1.252      0.947
+   cell area (mm2)                          1.474      1.601      1.603
+   ======================================== ========== ========== ==========
+
+Run 8's EM figure was read from its sign-off currents afterwards, since make
+signoff then stopped before the EM check.
+
+Left open
+=========
+
+- The supply EM margin is 5% at one Via4 cut beside a VSS tap. The check
+  reads the LEF's via limits per cut, as the kit's process specification
+  gives them.
+- The power rose by 8.4 mW from run 8, 8.1 mW of it in the clock tree: the trunk's
+  taps are balanced by delay cells, and the ECO's hold floor adds buffers.
+- The table read registers are not kept in their pair's channel (DR-25); the
+  ECO's setup floor covers the path.
+- Sign-off's routing check found a spacing fault in run 12 that the router
+  did not report; run 13 had none, and no rule in the flow prevents it.
+- The flow's extraction reads edges and arrivals on long wires lower than
+  sign-off's, which the ECO's floors cover rather than remove.

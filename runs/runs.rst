@@ -35,6 +35,8 @@ has run.
    10   8d43e9a+ ECO          0.216    0.000    0.045    n/a      0     1.575      flow extraction, one ECO round
    11   6d6c47d  ECO          0.058    0.000    0.065    n/a      0     1.598      ECO in rounds, flow extraction
    11   6d6c47d  sign-off     -0.136   -0.136   0.070    n/a      n/a   1.598      timing checks only, extracted
+   12   574f068  sign-off     0.247    0.000    0.081    3        0     1.601      release run 2, SIGNOFF FAIL (routing)
+   13   8729673  sign-off     0.130    0.000    0.098    75       0     1.603      release run 3, SIGNOFF PASS
    ==== ======== ============ ======== ======== ======== ======== ===== ========== =================================
 
 A commit marked + had local changes to the flow files. Slack, hold and
