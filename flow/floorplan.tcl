@@ -183,6 +183,11 @@ set table_pair_h   [expr {2 * $table_h + $table_channel}]
 set table_group_h  [expr {2 * $table_pair_h + $table_pair_gap}]
 set table_x        [expr {$core_ux - $table_w}]
 
+# The macro of each group next to the open middle turns its pins to the middle rather than to its channel.
+# Its wires then leave along the whole macro edge, instead of climbing the central column to the channel
+# mouth, which took 1,800 nets past the north group and overflowed global routing there.
+set facing_middle {u_ctx_ram_hi u_bitmap_ram0}
+
 # A strip north of the tables keeps room for the logic of the north pins.
 set north_strip 100.0
 set table_groups [list \
@@ -192,8 +197,10 @@ set table_groups [list \
 foreach {y group} $table_groups {
     set first 1
     foreach {upper lower} $group {
-        set upper_y [place_ram $table($upper) $table_x [expr {$y - $table_h}] R0]
-        set lower_y [place_ram $table($lower) $table_x [expr {$upper_y - $table_channel - $table_h}] MX]
+        set upper_orient [expr {$upper in $facing_middle ? "MX" : "R0"}]
+        set lower_orient [expr {$lower in $facing_middle ? "R0" : "MX"}]
+        set upper_y [place_ram $table($upper) $table_x [expr {$y - $table_h}] $upper_orient]
+        set lower_y [place_ram $table($lower) $table_x [expr {$upper_y - $table_channel - $table_h}] $lower_orient]
         lappend table_channels [list [expr {$lower_y + $table_h}] $upper_y $upper $lower]
         if {$first} { set group_top [expr {$upper_y + $table_h}] }
         set first 0
@@ -205,9 +212,29 @@ lassign $table_spans north_bottom north_top south_bottom south_top
 
 # The placer fills a table channel with any logic near it, and its mouth then overflows. A soft blockage
 # keeps global placement out, so the channel holds the pins' wires and the buffers that repair puts there.
-# A band along the middle is left to the pair's read registers, which a region keeps beside their data pins:
-# without it the placer drew them towards the engine, up to 360 um from the pins.
+# A band along the middle is left to the read registers of the macros that face the channel, which a region
+# keeps beside their data pins: without it the placer drew them towards the engine, up to 360 um from the
+# pins. A macro that faces the middle has its band beside its pin edge, outside the halo.
 set read_band 24.0
+
+proc read_band_region {name bottom top roles} {
+    global block dbu table_x core
+    set region [odb::dbRegion_create $block read_band_$name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {int($table_x * $dbu)}] [expr {int($bottom * $dbu)}] \
+        [$core xMax] [expr {int($top * $dbu)}]
+    set group [odb::dbGroup_create $region read_registers_$name]
+    set members 0
+    foreach inst [$block getInsts] {
+        set inst_name [string map {\\ ""} [$inst getName]]
+        if {[[$inst getMaster] isSequential]
+            && [regexp "^u_engine\\.([join $roles |])\\.read_data\\\[" $inst_name]} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    if {$members != 64 * [llength $roles]} { error "found $members read registers for the tables $roles" }
+}
 
 foreach channel $table_channels {
     lassign $channel bottom top upper lower
@@ -218,21 +245,22 @@ foreach channel $table_channels {
                           [$core xMax] [expr {int($high * $dbu)}]]
         $blockage setSoft
     }
-
-    set region [odb::dbRegion_create $block read_band_$upper]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [expr {int($table_x * $dbu)}] [expr {int($band_bottom * $dbu)}] \
-        [$core xMax] [expr {int($band_top * $dbu)}]
-    set group [odb::dbGroup_create $region read_registers_$upper]
-    set members 0
-    foreach inst [$block getInsts] {
-        set name [string map {\\ ""} [$inst getName]]
-        if {[[$inst getMaster] isSequential] && [regexp "^u_engine\\.($upper|$lower)\\.read_data\\\[" $name]} {
-            $group addInst $inst
-            incr members
-        }
+    set inward {}
+    foreach role [list $upper $lower] {
+        if {$role ni $facing_middle} { lappend inward $role }
     }
-    if {$members != 2 * 64} { error "found $members read registers for the table pair $upper and $lower" }
+    read_band_region ${upper}_pair $band_bottom $band_top $inward
+}
+
+foreach role $facing_middle {
+    set box [$table($role) getBBox]
+    if {[$table($role) getOrient] eq "R0"} {
+        set band_top [expr {[$box yMin] / double($dbu) - $macro_halo}]
+        read_band_region $role [expr {$band_top - $read_band}] $band_top [list $role]
+    } else {
+        set band_bottom [expr {[$box yMax] / double($dbu) + $macro_halo}]
+        read_band_region $role $band_bottom [expr {$band_bottom + $read_band}] [list $role]
+    }
 }
 
 # No rows within the halo, so that no cell comes near a macro's edge.

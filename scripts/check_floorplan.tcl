@@ -156,7 +156,8 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {![llength $bad]}] macro_keepout [expr {[llength $bad] ? "[llength $bad] cells, [lindex $bad 0]" : "no cell within $macro_halo um of a macro"}]
 
-# Pairs face their shared channel: the upper macro's pins on its bottom edge, the lower one's on its top edge.
+# Pairs face their shared channel (the upper macro's pins on its bottom edge, the lower one's on its top edge),
+# but for the two table macros next to the open middle, which face it.
 proc pin_edge {inst} {
     set box [$inst getBBox]
     set sum 0.0
@@ -173,6 +174,7 @@ proc pin_edge {inst} {
 
 set fifo_pairs  {{0 1} {2 3} {4 5} {6 7}}
 set table_pairs {{u_match_ram0 u_match_ram1} {u_ctx_ram_lo u_ctx_ram_hi} {u_bitmap_ram0 u_bitmap_ram1} {u_bitmap_ram2 u_bitmap_ram3}}
+set facing_middle {u_ctx_ram_hi u_bitmap_ram0}
 foreach inst $macros {
     set name [$inst getName]
     if {[regexp {g_port\\?\[(\d+)\\?\]} $name -> port]} { set macro_of($port) $inst }
@@ -188,11 +190,13 @@ foreach pair [concat $fifo_pairs $table_pairs] {
     set upper_box [$macro_of($upper) getBBox]
     set lower_box [$macro_of($lower) getBBox]
     if {[$upper_box yMin] < [$lower_box yMax]} { lappend bad "$upper is not above $lower" }
-    if {[pin_edge $macro_of($upper)] ne "bottom"} { lappend bad "$upper faces away" }
-    if {[pin_edge $macro_of($lower)] ne "top"} { lappend bad "$lower faces away" }
+    set upper_edge [expr {$upper in $facing_middle ? "top" : "bottom"}]
+    set lower_edge [expr {$lower in $facing_middle ? "bottom" : "top"}]
+    if {[pin_edge $macro_of($upper)] ne $upper_edge} { lappend bad "$upper faces away" }
+    if {[pin_edge $macro_of($lower)] ne $lower_edge} { lappend bad "$lower faces away" }
     set channel($upper) [list [$lower_box yMax] [$upper_box yMin]]
 }
-verdict [expr {![llength $bad]}] macro_pairs [expr {[llength $bad] ? [join $bad "; "] : "8 pairs face their channels"}]
+verdict [expr {![llength $bad]}] macro_pairs [expr {[llength $bad] ? [join $bad "; "] : "8 pairs face their channels, 2 tables the middle"}]
 
 # ------------------------------------------------------------------------------
 # Pins
