@@ -241,10 +241,10 @@ for {set round 0} {$round < 8} {incr round} {
 # clk_axil arrival
 # ------------------------------------------------------------------------------
 
-# The clk_axil tree is shallower, so delay cells at its port bring its mean arrival near that of clk. Routing
-# and repair moved it 0.18 ns later than clk, and its latest sink past the insertion limit, so the pads aim
-# 0.15 ns short of the clk mean.
-set axil_lead 0.15
+# The clk_axil tree is shallower, so delay cells at its port bring its mean arrival near that of clk. Aimed
+# 0.15 ns short of the clk mean, it ended 0.23 ns short on the routed layout of release 1.0 (1.988 against
+# 2.221 ns), and its earliest sinks set the skew of both clocks. The pads therefore aim 0.05 ns short.
+set axil_lead 0.05
 proc arrival_gap {} {
     global axil_lead
     set arrivals [clock_sink_arrivals]

@@ -226,6 +226,33 @@ verdict [expr {$skew <= $skew_limit}] skew [format "%.3f ns over both clocks, li
 verdict [expr {[lindex $worst_fifo 0] <= $fifo_skew_limit}] fifo_skew \
     [format "%.3f ns in %s, limit %.2f ns" [lindex $worst_fifo 0] [lindex $worst_fifo 1] $fifo_skew_limit]
 
+# Earliest and latest sinks with the cells that clock them, root first
+proc clock_path {pin} {
+    set path {}
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} break
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {$driver eq ""} break
+        set inst [get_cells -of_objects $driver]
+        set path [linsert $path 0 "[string map {\\ ""} [get_full_name $inst]] ([get_property $inst ref_name])"]
+        set input [lindex [get_pins -quiet -of_objects $inst -filter "name == CLK"] 0]
+        if {$input eq ""} { set input [lindex [get_pins -quiet -of_objects $inst -filter "direction == input"] 0] }
+        if {$input eq ""} break
+        set pin $input
+    }
+    join $path " > "
+}
+
+set ordered [lsort -real -index 0 [dict get $arrivals all]]
+puts "Earliest and latest sinks, with the cells that clock them from the root:"
+foreach entry [concat [lrange $ordered 0 4] [lrange $ordered end-4 end]] {
+    lassign $entry arrival name
+    puts [format "  %.3f  %s" $arrival $name]
+    puts "         [clock_path [dict get $seen $name]]"
+}
+puts ""
+
 # The figures above carry the constraints' 5% late derate. Without it, for the chip's own margins:
 set_timing_derate -late 1.0 -cell_delay
 set_timing_derate -late 1.0 -net_delay
