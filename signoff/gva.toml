@@ -124,6 +124,12 @@ reason = "held by case analysis outside scan test"
 workload = "test=workload"
 mode     = "func"
 
+# Release 1.1 recovers power at the workload: at most 36.0 mW at the typical corner, 20% below release 1.0's
+# 45.07 mW.
+[[goal]]
+figure = "power_mw"
+max    = 36.0
+
 # The ten supply taps (power.sources) are fixed with the outline in the included limits.
 
 # ------------------------------------------------------------------------------
