@@ -35,29 +35,14 @@ estimate_parasitics -global_routing
 write_stage_summary 5_1_global_route_before_repair
 
 # ------------------------------------------------------------------------------
-# Core reset tree
+# Chained buffers
 # ------------------------------------------------------------------------------
-
-# The core reset reaches nearly every register, and setup repair on the placed layout grows its tree into
-# chains of small buffers that miss recovery by the routed lengths. Its buffers are removed here, so that
-# repair builds the tree again from the global routes.
-proc reset_tree_buffers {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match sg13g2_buf_* $master] && ![$inst isDoNotTouch]} {
-            lappend found [$inst getName] {*}[reset_tree_buffers [[$inst findITerm X] getNet]]
-        }
-    }
-    return $found
-}
 
 # Repair on the placed layout strings buffers and hold delay cells into chains on some wide nets, such as the
 # data polarity bit of a macro's BIST inputs, which reached 30 stages. Such a chain's wires cross its macro
-# back and forth and miss setup once routed. Trees of more than eight stages are removed with the reset tree,
-# and repair builds them again from the global routes.
+# back and forth and miss setup once routed. Trees of more than eight stages are removed, and repair builds
+# them again from the global routes. The core reset tree is built at placement and kept from repair, and
+# the walk below passes over its buffers.
 proc buffer_tree {net depth} {
     set found {}
     set deepest $depth
@@ -88,36 +73,9 @@ foreach inst [$block getInsts] {
     }
 }
 puts "Removing [llength $chain_buffers] buffers and delay cells of $chained_nets chained register nets"
-
-# The core reset's root is the net, above any buffers, that reaches the most register reset pins.
-proc buffered_root {net} {
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            return [buffered_root [[$inst findITerm A] getNet]]
-        }
-    }
-    return $net
-}
-
-set reset_roots {}
-foreach inst [$block getInsts] {
-    set pin [$inst findITerm RESET_B]
-    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
-    set root [buffered_root [$pin getNet]]
-    dict incr reset_roots [$root getName]
-}
-if {![dict size $reset_roots]} { error "no register reset pin was found" }
-set reset_root_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $reset_roots] 0]
-set reset_root [$block findNet $reset_root_name]
-puts "Core reset root $reset_root_name reaches [dict get $reset_roots $reset_root_name] reset pins"
-set reset_buffers [reset_tree_buffers $reset_root]
-puts "Removing [llength $reset_buffers] buffers of the core reset tree"
-set rebuilt [concat $reset_buffers $chain_buffers]
-if {[llength $rebuilt]} {
+if {[llength $chain_buffers]} {
     global_route -start_incremental
-    remove_buffers {*}$rebuilt
+    remove_buffers {*}$chain_buffers
     repair_design -case_ports -slew_margin 60
     detailed_placement
     global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
