@@ -88,7 +88,7 @@ $(RESULTS)/2_3_pdn.odb: $(RESULTS)/2_3_pdn.hash
 place: $(RESULTS)/3_place.odb
 
 $(RESULTS)/3_place.hash: $(RESULTS)/2_3_pdn.odb FORCE
-	$(call stamp,$< flow/place.tcl flow/scan_stitch.tcl flow/reset_tree.tcl $(FLOW_COMMON),$(PNR_VERSION))
+	$(call stamp,$< flow/place.tcl flow/scan_stitch.tcl flow/reset_tree.tcl flow/spares.tcl $(FLOW_COMMON),$(PNR_VERSION))
 
 $(RESULTS)/3_place.odb: $(RESULTS)/3_place.hash
 	$(PNR) flow/place.tcl > $(LOGS)/3_place.log 2>&1

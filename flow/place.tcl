@@ -36,6 +36,12 @@ save_stage 3_1_global_place
 source [file join $flow_dir reset_tree.tcl]
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+source [file join $flow_dir spares.tcl]
+
+# ------------------------------------------------------------------------------
 # Repair and legal placement
 # ------------------------------------------------------------------------------
 
@@ -88,3 +94,30 @@ write_timing_summary 3_place
 report_design_area
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $results_dir/reports/3_place_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $results_dir/reports/3_place_paths.txt
+
+# Spare clusters as legalized, with the inputs of each cell on the cluster's tie cell.
+set channel [open $results_dir/reports/spares.txt w]
+set types {}
+set rows {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> index type]} continue
+    set master [[$inst getMaster] getName]
+    if {![dict exists $types $type]} {
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [[$iterm getMTerm] getName] }
+        }
+        dict set types $type [list $master $inputs]
+    }
+    lassign [$inst getLocation] x y
+    lappend rows [list $index $type [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+puts $channel [format "%-20s %6d" clusters [llength [lsort -unique [lmap row $rows { lindex $row 0 }]]]]
+puts $channel [format "%-20s %6d" cells [llength $rows]]
+puts $channel ""
+puts $channel [format "%-8s %-18s %s" type cell "tied inputs"]
+dict for {type item} $types { puts $channel [format "%-8s %-18s %s" $type {*}$item] }
+puts $channel ""
+puts $channel [format "%-6s %-8s %10s %10s" cluster type "x um" "y um"]
+foreach row [lsort -integer -index 0 $rows] { puts $channel [format "%-6d %-8s %10.2f %10.2f" {*}$row] }
+close $channel

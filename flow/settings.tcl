@@ -102,13 +102,18 @@ proc read_constraints {} {
 
 # No input without a delay, no endpoint without a check, no unclocked register. An input port that drives
 # nothing (the low address bits of AXI4-Lite) is listed as an unconstrained endpoint once a reference pin
-# sets its delay, and is let pass.
+# sets its delay, and is let pass. So are the spare flops, whose clock pins are tied.
 proc require_constrained {} {
     with_output_to_variable text { check_setup -verbose }
     set block [ord::get_db_block]
     set lines {}
+    set spares 0
     foreach line [split $text \n] {
         set name [string trim $line]
+        if {[regexp {^spare_\d+_flop/CLK$} $name]} {
+            incr spares
+            continue
+        }
         set bterm [expr {$name eq "" ? "NULL" : [$block findBTerm $name]}]
         if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && ([$bterm getNet] eq "NULL" || ![llength [[$bterm getNet] getITerms]])} {
             continue
@@ -116,6 +121,7 @@ proc require_constrained {} {
         lappend lines $line
     }
     set text [string trim [regsub -all {Warning: There are \d+ unconstrained endpoints\.\s*(?=Warning|$)} [join $lines \n] ""]]
+    set text [string trim [regsub "Warning: There (is|are) $spares unclocked register/latch pins?\\.\\s*" $text ""]]
     if {$text ne ""} {
         puts $text
         error "the constraints leave parts of the design untimed"
@@ -252,6 +258,8 @@ proc clock_sink_arrivals {} {
         if {[regexp {^g_port\\?\[(\d+)\\?\]\.u_fifo\.u_ram\.(u_macro|[ab]_read_data)} $name -> port]} { set group fifo$port }
         foreach pin $pins {
             set sta_pin [sta_pin [$inst findITerm $pin]]
+            # Spare flops have their clock pin tied.
+            if {![llength [get_property $sta_pin clocks]]} continue
             set arrival [get_property $sta_pin arrival_max_rise]
             dict lappend arrivals [get_full_name [lindex [get_property $sta_pin clocks] 0]] $arrival
             dict lappend arrivals all $arrival

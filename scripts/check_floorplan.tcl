@@ -371,8 +371,10 @@ proc scan_loads {net depth inversions} {
     return $found
 }
 
+# Spare flops stand outside the chains, with every input tied.
 set scan_flops {}
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { dict set scan_flops [$inst getName] 0 }
 }
 set bad {}
@@ -418,6 +420,7 @@ if {[llength $inverting]} { puts "note: chains [join $inverting {, }] invert bet
 # Every scan flop and clock gate takes its scan enable from scan_en, through a tree of fan-out 8 at most.
 set enables {}
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     if {[regexp {^sg13g2_(sdf|slgcp)} [[$inst getMaster] getName]]} { dict set enables [$inst getName] 0 }
 }
 set bad {}

@@ -65,12 +65,18 @@ set warnings [lsearch -all -inline -regexp [split $text \n] {(?i)warning|error|n
 verdict [expr {![llength $warnings]}] sdc_objects \
     [expr {[llength $warnings] ? [first_lines [join $warnings \n] 3] : "every object named in [file tail $sdc_file] exists"}]
 
-# An input port that drives no pin has nothing to time, so it is left out of the unconstrained list.
+# An input port that drives no pin has nothing to time, so it is left out of the unconstrained list, and so
+# is the tied clock pin of a spare flop.
 with_output_to_variable text { check_setup -verbose }
 set gaps {}
+set spares 0
 foreach line [split $text \n] {
     set name [string trim $line]
     if {$name eq ""} continue
+    if {[regexp {^spare_\d+_flop/CLK$} $name]} {
+        incr spares
+        continue
+    }
     set bterm [$block findBTerm $name]
     if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT"
         && ([$bterm getNet] eq "NULL" || ![llength [[$bterm getNet] getITerms]])} {
@@ -79,6 +85,7 @@ foreach line [split $text \n] {
     lappend gaps $line
 }
 set gaps [lsearch -all -inline -not -regexp $gaps {^Warning: There are \d+ unconstrained endpoints\.$}]
+set gaps [lsearch -all -inline -not -regexp $gaps "^Warning: There (is|are) $spares unclocked register/latch pins?\\.\$"]
 verdict [expr {![llength $gaps]}] constrained \
     [expr {[llength $gaps] ? [first_lines [join $gaps \n] 4] : "no unconstrained endpoint, unclocked register or missing port delay"}]
 

@@ -358,8 +358,10 @@ class Graph:
 # ------------------------------------------------------------------------------
 
 def scan_flops(netlist, directions):
+    """Scan flops of the chains. Spare flops stand outside them, with every input tied."""
     return sorted(instance for instance, (cell, _) in netlist.cells.items()
-                  if {"SCD", "SCE", "CLK"} <= directions.get(cell, {}).keys())
+                  if {"SCD", "SCE", "CLK"} <= directions.get(cell, {}).keys()
+                  and not instance.startswith("spare_"))
 
 
 def trace_chains(graph, flops, chains):
