@@ -388,8 +388,18 @@ foreach key $rib_keys {
                 set members {}
                 foreach iterm [$tap_net getITerms] {
                     if {[$iterm isOutputSignal]} continue
-                    lappend members [list $iterm {*}[pin_centre $iterm] ""]
+                    set inst [$iterm getInst]
                     $iterm disconnect
+                    if {[[$inst getMaster] getName] ne $gate_cell} {
+                        lappend members [list $iterm {*}[pin_centre $iterm] ""]
+                        continue
+                    }
+                    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+                        if {[$load isOutputSignal]} continue
+                        lappend members [list $load {*}[pin_centre $load] $inst]
+                        $load disconnect
+                    }
+                    lappend clock_gates $inst
                 }
                 leaf_tree $tap_net [string range [$fifo_driver getName] 0 end-7] $members
             } else {

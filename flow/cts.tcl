@@ -15,14 +15,15 @@ set dbu   [$block getDbUnitsPerMicron]
 # FIFO read groups
 # ------------------------------------------------------------------------------
 
-# The 2P read path leaves little for skew, so each FIFO macro's clock pins and its read registers hang on a
-# driver of their own, placed at their centre, which is a tap of the trunk.
+# The 2P read path leaves little for skew, so each FIFO macro's clock pins and its read registers, or the
+# clock gate in front of them, hang on a driver of their own, placed at their centre, which is a tap of the
+# trunk.
 set clock_net  [[$block findBTerm clk] getNet]
 set group_cell [$db findMaster sg13g2_buf_8]
 
 foreach iterm [$clock_net getITerms] {
     if {[$iterm isOutputSignal]} continue
-    if {[regexp {^g_port\\?\[(\d+)\\?\]\.u_fifo\.u_ram\.(u_macro|[ab]_read_data)} [[$iterm getInst] getName] -> port]} {
+    if {[regexp {^g_port\\?\[(\d+)\\?\]\.u_fifo\.u_ram\.(u_macro|[ab]_read_data|u_read_gate)} [[$iterm getInst] getName] -> port]} {
         lappend group_pins($port) $iterm
     }
 }

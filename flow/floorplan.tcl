@@ -166,6 +166,35 @@ for {set pair 0} {$pair < 4} {incr pair} {
     set y [expr {$lower_y - ($pair == 1 ? $clock_gap : $fifo_pair_gap)}]
 }
 
+# Each FIFO macro's read registers stay in a band beside its pin edge, outside the halo. Placement that
+# swells cells where routes crowd otherwise drew them up to 900 um along the column, and their clock group
+# then needed more than the eight upper buffers that one tap can drive.
+set fifo_band 24.0
+
+for {set port 0} {$port < 8} {incr port} {
+    set box [$fifo($port) getBBox]
+    if {[$fifo($port) getOrient] eq "R0"} {
+        set band_top    [expr {[$box yMin] / double($dbu) - $macro_halo}]
+        set band_bottom [expr {$band_top - $fifo_band}]
+    } else {
+        set band_bottom [expr {[$box yMax] / double($dbu) + $macro_halo}]
+        set band_top    [expr {$band_bottom + $fifo_band}]
+    }
+    set region [odb::dbRegion_create $block fifo_read_band_$port]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [$box xMin] [expr {int($band_bottom * $dbu)}] [$box xMax] [expr {int($band_top * $dbu)}]
+    set group [odb::dbGroup_create $region fifo_read_registers_$port]
+    set members 0
+    foreach inst [$block getInsts] {
+        set name [string map {\\ ""} [$inst getName]]
+        if {[[$inst getMaster] isSequential] && [regexp "^g_port\\\[$port\\\]\\.u_fifo\\.u_ram\\.\[ab\]_read_data\\\[" $name]} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    if {$members != 64} { error "found $members read registers for FIFO macro $port" }
+}
+
 # The clock gap holds a strip of rows between two macros, whose cells could only be wired across the macros
 # or through the gap's mouth. It is kept free of cells.
 set gap_lower [$fifo(4) getBBox]
