@@ -174,18 +174,21 @@ module gva
   // ---------------------------------------------------------------------------
 
   bist_command_t       bist_command;
+  logic                bist_stage_enable;
   logic [PORTS-1:0]    fifo_bist_fail;
   logic [7:0]          table_bist_fail;
 
   gva_mbist u_mbist (
-    .clk          (clk),
-    .rst_n        (bist_rst_n),
-    .mbist_en     (mbist_en),
-    .bist_command (bist_command),
-    .fail_in      ({table_bist_fail, fifo_bist_fail}),
-    .bist_active  (bist_active),
-    .mbist_done   (mbist_done),
-    .mbist_fail   (mbist_fail)
+    .clk                (clk),
+    .rst_n              (bist_rst_n),
+    .mbist_en           (mbist_en),
+    .bist_command       (bist_command),
+    .bist_stage_enable  (bist_stage_enable),
+    .fail_in            ({table_bist_fail, fifo_bist_fail}),
+    .bist_active        (bist_active),
+    .mbist_done         (mbist_done),
+    .mbist_fail         (mbist_fail),
+    .scan_en            (scan_en)
   );
 
   // ---------------------------------------------------------------------------
@@ -276,6 +279,7 @@ module gva
       .free_valid          (fifo_free_valid[port]),
       .free_address        (fifo_free_address[port]),
       .bist_command        (bist_command),
+      .bist_stage_enable   (bist_stage_enable),
       .bist_fail           (fifo_bist_fail[port]),
       .scan_en             (scan_en)
     );
@@ -357,6 +361,7 @@ module gva
     .host_data           (host_data),
     .events              (engine_events),
     .bist_command        (bist_command),
+    .bist_stage_enable   (bist_stage_enable),
     .bist_fail           (table_bist_fail),
     .scan_en             (scan_en)
   );

@@ -24,6 +24,7 @@ module gva_engine
   output logic [127:0]              host_data,
   output engine_events_t            events,
   input  bist_command_t             bist_command,
+  input  logic                      bist_stage_enable,
   output logic [7:0]                bist_fail,
   input  logic                      scan_en
 );
@@ -181,7 +182,9 @@ module gva_engine
     .write_data    (job_request.data),
     .read_data     (match_data[0]),
     .bist_command  (bist_command),
-    .bist_fail     (bist_fail[0])
+    .stage_enable  (bist_stage_enable),
+    .bist_fail     (bist_fail[0]),
+    .scan_en       (scan_en)
   );
 
   gva_table_ram u_match_ram1 (
@@ -193,7 +196,9 @@ module gva_engine
     .write_data    (job_request.data),
     .read_data     (match_data[1]),
     .bist_command  (bist_command),
-    .bist_fail     (bist_fail[1])
+    .stage_enable  (bist_stage_enable),
+    .bist_fail     (bist_fail[1]),
+    .scan_en       (scan_en)
   );
 
   gva_table_ram u_ctx_ram_lo (
@@ -205,7 +210,9 @@ module gva_engine
     .write_data    (context_lo_write_data),
     .read_data     (context_lo_data),
     .bist_command  (bist_command),
-    .bist_fail     (bist_fail[2])
+    .stage_enable  (bist_stage_enable),
+    .bist_fail     (bist_fail[2]),
+    .scan_en       (scan_en)
   );
 
   gva_table_ram u_ctx_ram_hi (
@@ -217,7 +224,9 @@ module gva_engine
     .write_data    (context_hi_write_data),
     .read_data     (context_hi_data),
     .bist_command  (bist_command),
-    .bist_fail     (bist_fail[3])
+    .stage_enable  (bist_stage_enable),
+    .bist_fail     (bist_fail[3]),
+    .scan_en       (scan_en)
   );
 
   gva_table_ram u_bitmap_ram0 (
@@ -229,7 +238,9 @@ module gva_engine
     .write_data    (bitmap_write_data[0]),
     .read_data     (bitmap_data[0]),
     .bist_command  (bist_command),
-    .bist_fail     (bist_fail[4])
+    .stage_enable  (bist_stage_enable),
+    .bist_fail     (bist_fail[4]),
+    .scan_en       (scan_en)
   );
 
   gva_table_ram u_bitmap_ram1 (
@@ -241,7 +252,9 @@ module gva_engine
     .write_data    (bitmap_write_data[1]),
     .read_data     (bitmap_data[1]),
     .bist_command  (bist_command),
-    .bist_fail     (bist_fail[5])
+    .stage_enable  (bist_stage_enable),
+    .bist_fail     (bist_fail[5]),
+    .scan_en       (scan_en)
   );
 
   gva_table_ram u_bitmap_ram2 (
@@ -253,7 +266,9 @@ module gva_engine
     .write_data    (bitmap_write_data[2]),
     .read_data     (bitmap_data[2]),
     .bist_command  (bist_command),
-    .bist_fail     (bist_fail[6])
+    .stage_enable  (bist_stage_enable),
+    .bist_fail     (bist_fail[6]),
+    .scan_en       (scan_en)
   );
 
   gva_table_ram u_bitmap_ram3 (
@@ -265,7 +280,9 @@ module gva_engine
     .write_data    (bitmap_write_data[3]),
     .read_data     (bitmap_data[3]),
     .bist_command  (bist_command),
-    .bist_fail     (bist_fail[7])
+    .stage_enable  (bist_stage_enable),
+    .bist_fail     (bist_fail[7]),
+    .scan_en       (scan_en)
   );
 
   // ===========================================================================

@@ -9,14 +9,17 @@ module gva_mbist
   input  logic          rst_n,
   input  logic          mbist_en,
   output bist_command_t bist_command,
+  output logic          bist_stage_enable,
   input  logic [15:0]   fail_in,
   output logic          bist_active,
   output logic          mbist_done,
-  output logic          mbist_fail
+  output logic          mbist_fail,
+  input  logic          scan_en
 );
 
   localparam int SETTLE_CYCLES = 4;
   localparam int DRAIN_CYCLES  = 6;
+  localparam int FLUSH_CYCLES  = 3;
 
   localparam logic [FIFO_ADDR_BITS-1:0] FIRST_ADDRESS = '0;
   localparam logic [FIFO_ADDR_BITS-1:0] LAST_ADDRESS  = '1;
@@ -80,6 +83,34 @@ module gva_mbist
   assign next_start   = ((next_element == 3'd3) || (next_element == 3'd4)) ? LAST_ADDRESS : FIRST_ADDRESS;
 
   // ---------------------------------------------------------------------------
+  // Controller clock gate
+  // ---------------------------------------------------------------------------
+
+  // Every register below holds in IDLE once the enable is low and the flush
+  // count has run out
+  logic controller_load;
+  logic controller_clk;
+
+  assign controller_load = enable_seen | (state != IDLE) | (wait_count != '0);
+
+  gva_clock_gate u_controller_gate (
+    .clk          (clk),
+    .enable       (controller_load),
+    .test_enable  (scan_en),
+    .gated_clk    (controller_clk)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Compare stage clock enable
+  // ---------------------------------------------------------------------------
+
+  // The compare stages in the wrappers take no reset. wait_count leaves reset
+  // at FLUSH_CYCLES and counts down in IDLE, so the idle command reaches all
+  // three stages after every controller reset. From the start of a test
+  // bist_active keeps them clocked until the next reset.
+  assign bist_stage_enable = bist_active | (wait_count != '0);
+
+  // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
 
@@ -87,10 +118,10 @@ module gva_mbist
 
   assign march_end = port_b && last_element && last_step && last_address;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge controller_clk or negedge rst_n) begin
     if (!rst_n) begin
       state        <= IDLE;
-      wait_count   <= '0;
+      wait_count   <= 3'(FLUSH_CYCLES);
       element      <= '0;
       step         <= 1'b0;
       address      <= '0;
@@ -109,6 +140,8 @@ module gva_mbist
             address     <= FIRST_ADDRESS;
             port_b      <= 1'b0;
             state       <= SETTLE;
+          end else if (wait_count != '0) begin
+            wait_count <= wait_count - 3'd1;
           end
         end
 
@@ -198,7 +231,7 @@ module gva_mbist
   logic finished;
   logic failed;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge controller_clk or negedge rst_n) begin
     if (!rst_n) begin
       finished <= 1'b0;
       failed   <= 1'b0;

@@ -26,6 +26,7 @@ module gva_payload_fifo
   input  logic                      free_valid,
   input  logic [FIFO_ADDR_BITS-1:0] free_address,
   input  bist_command_t             bist_command,
+  input  logic                      bist_stage_enable,
   output logic                      bist_fail,
   input  logic                      scan_en
 );
@@ -282,7 +283,9 @@ module gva_payload_fifo
     .b_address     (base_address),
     .b_read_data   (b_read_data),
     .bist_command  (bist_command),
-    .bist_fail     (bist_fail)
+    .stage_enable  (bist_stage_enable),
+    .bist_fail     (bist_fail),
+    .scan_en       (scan_en)
   );
 
   // ---------------------------------------------------------------------------

@@ -16,7 +16,9 @@ module gva_table_ram
   input  logic [63:0]               write_data,
   output logic [63:0]               read_data,
   input  bist_command_t             bist_command,
-  output logic                      bist_fail
+  input  logic                      stage_enable,
+  output logic                      bist_fail,
+  input  logic                      scan_en
 );
 
   // ---------------------------------------------------------------------------
@@ -26,12 +28,19 @@ module gva_table_ram
   bist_command_t stage;
   bist_command_t issued;
   bist_command_t returned;
+  logic          stage_clk;
 
-  // The BIST stages take no reset, because rst_n here is the datapath reset,
-  // which is held low for the whole test. The controller has a reset of its
-  // own, and its idle command clears these stages and the fail bit within
-  // three cycles.
-  always_ff @(posedge clk) begin
+  gva_clock_gate u_stage_gate (
+    .clk          (clk),
+    .enable       (stage_enable),
+    .test_enable  (scan_en),
+    .gated_clk    (stage_clk)
+  );
+
+  // The BIST stages take no reset. The controller's idle command clears them
+  // and the fail bit within three cycles, and stage_enable is held high for
+  // those cycles after every controller reset.
+  always_ff @(posedge stage_clk) begin
     stage    <= bist_command;
     issued   <= stage;
     returned <= issued;
@@ -86,7 +95,7 @@ module gva_table_ram
   assign mismatch = returned.enable & returned.compare & ~returned.port_b & ~returned.address[8]
                   & (read_data != {64{returned.polarity}});
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!bist_command.enable && !stage.enable) begin
       bist_fail <= 1'b0;
     end else if (mismatch) begin
