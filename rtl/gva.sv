@@ -262,6 +262,7 @@ module gva
     ) u_fifo (
       .clk                 (clk),
       .rst_n               (core_rst_n),
+      .bist_rst_n          (bist_rst_n),
       .write_start         (write_start),
       .write_valid         (write_valid),
       .write_data          (write_data),

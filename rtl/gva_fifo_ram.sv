@@ -6,10 +6,7 @@ module gva_fifo_ram
   import gva_pkg::*;
 (
   input  logic                      clk,
-  // Unused, since the BIST stages must run while the datapath is in reset
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                      rst_n,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                      a_enable,
   input  logic                      a_write,
   input  logic [FIFO_ADDR_BITS-1:0] a_address,
@@ -51,10 +48,14 @@ module gva_fifo_ram
 
   logic        bist_a_access;
   logic        bist_b_access;
+  logic        bist_a_read;
+  logic        bist_b_read;
   logic [31:0] bist_pattern;
 
   assign bist_a_access = stage.enable & stage.access & ~stage.port_b;
   assign bist_b_access = stage.enable & stage.access & stage.port_b;
+  assign bist_a_read   = bist_a_access & ~stage.write;
+  assign bist_b_read   = bist_b_access & ~stage.write;
   assign bist_pattern  = {32{stage.polarity}};
 
   // ---------------------------------------------------------------------------
@@ -63,12 +64,15 @@ module gva_fifo_ram
 
   logic [31:0] a_macro_data;
   logic [31:0] b_macro_data;
+  logic        a_read;
+
+  assign a_read = a_enable & ~a_write;
 
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK        (clk),
     .A_MEN        (a_enable),
     .A_WEN        (a_write),
-    .A_REN        (a_enable & ~a_write),
+    .A_REN        (a_read),
     .A_ADDR       (a_address),
     .A_DIN        (a_write_data),
     .A_DLY        (1'b1),
@@ -78,7 +82,7 @@ module gva_fifo_ram
     .A_BIST_EN    (stage.enable),
     .A_BIST_MEN   (bist_a_access),
     .A_BIST_WEN   (bist_a_access & stage.write),
-    .A_BIST_REN   (bist_a_access & ~stage.write),
+    .A_BIST_REN   (bist_a_read),
     .A_BIST_ADDR  (stage.address),
     .A_BIST_DIN   (bist_pattern),
     .A_BIST_BM    ({32{1'b1}}),
@@ -95,7 +99,7 @@ module gva_fifo_ram
     .B_BIST_EN    (stage.enable),
     .B_BIST_MEN   (bist_b_access),
     .B_BIST_WEN   (bist_b_access & stage.write),
-    .B_BIST_REN   (bist_b_access & ~stage.write),
+    .B_BIST_REN   (bist_b_read),
     .B_BIST_ADDR  (stage.address),
     .B_BIST_DIN   (bist_pattern),
     .B_BIST_BM    ({32{1'b1}})
@@ -105,7 +109,30 @@ module gva_fifo_ram
   // Read registers at the macro
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  // A_DOUT and B_DOUT change only at an edge that samples a read on their
+  // port, functional or BIST, so the registers load only in the cycle after
+  // one and still equal the outputs one cycle late. read_done takes the BIST
+  // reset, because the datapath reset is held during the test. Reset sets it,
+  // so that a read cut short by a reset still reaches the registers.
+  logic read_done;
+  logic read_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_done <= 1'b1;
+    end else begin
+      read_done <= a_read | b_enable | bist_a_read | bist_b_read;
+    end
+  end
+
+  gva_clock_gate u_read_gate (
+    .clk          (clk),
+    .enable       (read_done),
+    .test_enable  (scan_en),
+    .gated_clk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     a_read_data <= a_macro_data;
     b_read_data <= b_macro_data;
   end

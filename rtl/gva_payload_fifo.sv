@@ -9,6 +9,7 @@ module gva_payload_fifo
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      bist_rst_n,
   input  logic                      write_start,
   input  logic                      write_valid,
   input  logic [31:0]               write_data,
@@ -273,7 +274,7 @@ module gva_payload_fifo
 
   gva_fifo_ram u_ram (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (bist_rst_n),
     .a_enable      (a_enable),
     .a_write       (a_write),
     .a_address     (a_address),

@@ -6,10 +6,7 @@ module gva_table_ram
   import gva_pkg::*;
 (
   input  logic                      clk,
-  // Unused, since the BIST stages must run while the datapath is in reset
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                      rst_n,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                      enable,
   input  logic                      write,
   input  logic [7:0]                address,
@@ -49,20 +46,25 @@ module gva_table_ram
   // The table macros have one port and only 256 words, so port B passes and
   // addresses above 255 are skipped
   logic bist_access;
+  logic bist_read;
 
   assign bist_access = stage.enable & stage.access & ~stage.port_b & ~stage.address[8];
+  assign bist_read   = bist_access & ~stage.write;
 
   // ---------------------------------------------------------------------------
   // Macro
   // ---------------------------------------------------------------------------
 
   logic [63:0] macro_data;
+  logic        read;
+
+  assign read = enable & ~write;
 
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK        (clk),
     .A_MEN        (enable),
     .A_WEN        (write),
-    .A_REN        (enable & ~write),
+    .A_REN        (read),
     .A_ADDR       (address),
     .A_DIN        (write_data),
     .A_DLY        (1'b1),
@@ -72,7 +74,7 @@ module gva_table_ram
     .A_BIST_EN    (stage.enable),
     .A_BIST_MEN   (bist_access),
     .A_BIST_WEN   (bist_access & stage.write),
-    .A_BIST_REN   (bist_access & ~stage.write),
+    .A_BIST_REN   (bist_read),
     .A_BIST_ADDR  (stage.address[7:0]),
     .A_BIST_DIN   ({64{stage.polarity}}),
     .A_BIST_BM    ({64{1'b1}})
@@ -82,7 +84,30 @@ module gva_table_ram
   // Read register at the macro
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  // A_DOUT changes only at an edge that samples a read, functional or BIST,
+  // so the register loads only in the cycle after one and still equals A_DOUT
+  // one cycle late. read_done takes the BIST reset, because the datapath
+  // reset is held during the test. Reset sets it, so that a read cut short
+  // by a reset still reaches the register.
+  logic read_done;
+  logic read_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_done <= 1'b1;
+    end else begin
+      read_done <= read | bist_read;
+    end
+  end
+
+  gva_clock_gate u_read_gate (
+    .clk          (clk),
+    .enable       (read_done),
+    .test_enable  (scan_en),
+    .gated_clk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_data <= macro_data;
   end
 
