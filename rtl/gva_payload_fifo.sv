@@ -9,6 +9,7 @@ module gva_payload_fifo
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      bist_rst_n,
   input  logic                      write_start,
   input  logic                      write_valid,
   input  logic [31:0]               write_data,
@@ -26,6 +27,7 @@ module gva_payload_fifo
   input  logic                      free_valid,
   input  logic [FIFO_ADDR_BITS-1:0] free_address,
   input  bist_command_t             bist_command,
+  input  logic                      bist_stage_enable,
   output logic                      bist_fail,
   input  logic                      scan_en
 );
@@ -272,7 +274,7 @@ module gva_payload_fifo
 
   gva_fifo_ram u_ram (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (bist_rst_n),
     .a_enable      (a_enable),
     .a_write       (a_write),
     .a_address     (a_address),
@@ -282,7 +284,9 @@ module gva_payload_fifo
     .b_address     (base_address),
     .b_read_data   (b_read_data),
     .bist_command  (bist_command),
-    .bist_fail     (bist_fail)
+    .stage_enable  (bist_stage_enable),
+    .bist_fail     (bist_fail),
+    .scan_en       (scan_en)
   );
 
   // ---------------------------------------------------------------------------
