@@ -14,10 +14,15 @@ module gva_packer
   input  logic                                  command_valid,
   input  command_t                              command,
   input  logic       [PORTS-1:0]                command_stored,
+  // Each port's slice is written on that port's own gated clock
+  /* verilator lint_off MULTIDRIVEN */
   output fifo_read_t [PORTS-1:0]                fifo_read,
+  /* verilator lint_on MULTIDRIVEN */
   input  fifo_data_t [PORTS-1:0]                fifo_data,
+  /* verilator lint_off MULTIDRIVEN */
   output logic       [PORTS-1:0]                free_valid,
   output logic       [PORTS-1:0][FIFO_ADDR_BITS-1:0] free_address,
+  /* verilator lint_on MULTIDRIVEN */
   output logic [63:0]                           pay_tdata,
   output logic [7:0]                            pay_tkeep,
   output logic                                  pay_tlast,
@@ -64,8 +69,26 @@ module gva_packer
 
   logic [PORTS-1:0]      stored_pulse;
   logic [PORTS-1:0][1:0] arrived;
+  logic [PORTS-1:0]      arriving;
+  logic                  input_load;
+  logic                  input_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      arriving[port] = (fifo_data[port].count != 2'd0);
+    end
+  end
+
+  assign input_load = (command_stored != '0) || (stored_pulse != '0) || (arriving != '0) || (arrived != '0);
+
+  gva_clock_gate u_input_gate (
+    .clk          (clk),
+    .enable       (input_load),
+    .test_enable  (scan_en),
+    .gated_clk    (input_clk)
+  );
+
+  always_ff @(posedge input_clk or negedge rst_n) begin
     if (!rst_n) begin
       stored_pulse <= '0;
       arrived      <= '0;
@@ -89,15 +112,18 @@ module gva_packer
   // Declarations shared by the stages
   // ---------------------------------------------------------------------------
 
+  // Each port's slice is written on that port's own gated clock
+  /* verilator lint_off MULTIDRIVEN */
   logic [PORTS-1:0][COUNT_BITS-1:0] stored_count;
   logic [PORTS-1:0]                 skip_stored;
   address_t [PORTS-1:0]             head_address;
   count_t [PORTS-1:0]               outstanding;
-  count_t [PORTS-1:0]               outstanding_next;
   logic [PORTS-1:0]                 active;
   logic [PORTS-1:0]                 needs_load;
-  packet_t [PORTS-1:0]              packet;
   segment_index_t [PORTS-1:0]       segment_index;
+  /* verilator lint_on MULTIDRIVEN */
+  count_t [PORTS-1:0]               outstanding_next;
+  packet_t [PORTS-1:0]              packet;
   logic [PORTS-1:0]                 port_busy;
   fifo_read_t [PORTS-1:0]           request;
 
@@ -105,6 +131,10 @@ module gva_packer
   logic                             stage_load;
   logic [3:0][64:0]                 stage_new;
   logic [2:0]                       stage_new_count;
+
+  logic                             out_active;
+  logic                             segment_clk;
+  logic                             ring_clk;
 
   // ---------------------------------------------------------------------------
   // Slot fetch for stored commands
@@ -148,7 +178,24 @@ module gva_packer
 
   assign slot_count = (slot_state == SLOT_FETCH) ? arrived[slot_port] : 2'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Slot logic
+  //
+  // The slot, segment, ring, stage and port gates also open while rst_n is
+  // low. A register with an asynchronous reset takes it in RTL simulation only
+  // on an edge, and rst_n may already be low when simulation starts.
+  logic slot_load;
+  logic slot_clk;
+
+  assign slot_load = !rst_n || (slot_state != SLOT_IDLE) || (stored_count != '0);
+
+  gva_clock_gate u_slot_gate (
+    .clk          (clk),
+    .enable       (slot_load),
+    .test_enable  (scan_en),
+    .gated_clk    (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_lane <= '0;
     end else begin
@@ -156,7 +203,7 @@ module gva_packer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_state   <= SLOT_IDLE;
       slot_port    <= '0;
@@ -327,7 +374,20 @@ module gva_packer
 
   assign select = !choice_valid && select_found;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Segment scheduling clock
+  logic segment_load;
+
+  assign segment_load = !rst_n || choice_valid || (active != '0) || (queue_count != '0) || out_active
+                      || placement_done;
+
+  gva_clock_gate u_segment_gate (
+    .clk          (clk),
+    .enable       (segment_load),
+    .test_enable  (scan_en),
+    .gated_clk    (segment_clk)
+  );
+
+  always_ff @(posedge segment_clk or negedge rst_n) begin
     if (!rst_n) begin
       pick_start   <= '0;
       pick_port    <= '0;
@@ -447,7 +507,7 @@ module gva_packer
 
   gva_clock_gate u_stage_gate (
     .clk          (clk),
-    .enable       (stage_load || stage_push),
+    .enable       (!rst_n || stage_load || stage_push),
     .test_enable  (scan_en),
     .gated_clk    (stage_clk)
   );
@@ -462,7 +522,7 @@ module gva_packer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_count <= '0;
     end else if (stage_load) begin
@@ -492,7 +552,10 @@ module gva_packer
 
   logic [1:0][PORT_BITS-1:0] lane_port;
   logic [1:0][RING_BITS-1:0] lane_pointer;
+  // Each lane is written on its own gated clock
+  /* verilator lint_off MULTIDRIVEN */
   logic [1:0][63:0]          lane_words;
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0][1:0]           lane_count;
   logic                      last_lane;
   logic                      other_lane;
@@ -501,9 +564,21 @@ module gva_packer
   logic                      lane_reset;
   logic                      load_ok;
 
+  // Read-ahead clock
+  logic ring_load;
+
+  assign ring_load = !rst_n || next_valid || issue_active || out_active || (arrived != '0);
+
+  gva_clock_gate u_ring_gate (
+    .clk          (clk),
+    .enable       (ring_load),
+    .test_enable  (scan_en),
+    .gated_clk    (ring_clk)
+  );
+
   // Free ring words are counted in a register of their own, which keeps the
   // pointer difference out of the credit path.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_free <= ring_pointer_t'(RING_WORDS);
     end else begin
@@ -552,7 +627,7 @@ module gva_packer
 
   assign transfer = next_valid && issue_done && lane_ok;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_active  <= 1'b0;
       issue_port    <= '0;
@@ -599,31 +674,24 @@ module gva_packer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fifo_read <= '0;
-    end else begin
-      fifo_read <= request;
-    end
-  end
-
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
       outstanding_next[port] = outstanding[port] + count_t'(request[port].credit) - count_t'(arrived[port]);
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      outstanding <= '0;
-    end else begin
-      outstanding <= outstanding_next;
-    end
-  end
-
   // Lane data
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic words_clk;
+
+    gva_clock_gate u_gate (
+      .clk          (clk),
+      .enable       (arriving[lane_port[lane]]),
+      .test_enable  (scan_en),
+      .gated_clk    (words_clk)
+    );
+
+    always_ff @(posedge words_clk or negedge rst_n) begin
       if (!rst_n) begin
         lane_words[lane] <= '0;
       end else begin
@@ -634,7 +702,7 @@ module gva_packer
     assign lane_count[lane] = ((slot_state != SLOT_IDLE) && (slot_port == lane_port[lane])) ? 2'd0
                             : arrived[lane_port[lane]];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge ring_clk or negedge rst_n) begin
       if (!rst_n) begin
         lane_pointer[lane] <= '0;
       end else if (transfer && lane_reset && (lane_choice == lane[0])) begin
@@ -706,7 +774,7 @@ module gva_packer
     assign ring[entry] = entry_word;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_valid <= '0;
     end else begin
@@ -747,7 +815,7 @@ module gva_packer
     assign queue[entry] = entry_segment;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge segment_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_head  <= '0;
       queue_tail  <= '0;
@@ -778,7 +846,6 @@ module gva_packer
   logic                   start_ok;
   logic [3:0]             placements_ready;
 
-  logic                   out_active;
   logic [5:0]             out_beats;
   logic [7:0]             out_keep;
   logic                   out_odd;
@@ -832,7 +899,7 @@ module gva_packer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge segment_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_active       <= 1'b0;
       out_beats        <= '0;
@@ -949,6 +1016,11 @@ module gva_packer
     logic    pick_here;
     logic    transfer_free;
     logic    decode_free;
+    logic    command_here;
+    logic    port_load;
+    logic    port_clk;
+    logic    free_load;
+    logic    free_clk;
     logic    packet_clk;
     packet_t packet_new;
 
@@ -960,8 +1032,36 @@ module gva_packer
     assign port_busy[port] = active[port] || (next_valid && (next_port == PORT_ID))
                            || (issue_active && (issue_port == PORT_ID));
 
+    // Port clocks
+    assign command_here = (command_valid && (command_port == PORT_ID))
+                        || ((slot_state != SLOT_IDLE) && (slot_port == PORT_ID));
+    assign port_load    = !rst_n || stored_pulse[port] || command_here || (choice_valid && (pick_port == PORT_ID));
+    assign free_load    = !rst_n
+                        || command_here
+                        || (issue_active && (issue_port == PORT_ID))
+                        || (next_valid && (next_port == PORT_ID))
+                        || (fifo_read[port].credit != 2'd0)
+                        || (arrived[port] != 2'd0)
+                        || free_join[port]
+                        || free_valid[port]
+                        || (free_pending[port] && (free_countdown[port] == '0));
+
+    gva_clock_gate u_port_gate (
+      .clk          (clk),
+      .enable       (port_load),
+      .test_enable  (scan_en),
+      .gated_clk    (port_clk)
+    );
+
+    gva_clock_gate u_free_gate (
+      .clk          (clk),
+      .enable       (free_load),
+      .test_enable  (scan_en),
+      .gated_clk    (free_clk)
+    );
+
     // Stored commands
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge port_clk or negedge rst_n) begin
       if (!rst_n) begin
         stored_count[port] <= '0;
         skip_stored[port]  <= 1'b0;
@@ -977,7 +1077,7 @@ module gva_packer
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge port_clk or negedge rst_n) begin
       if (!rst_n) begin
         head_address[port] <= '0;
       end else if (decode_here) begin
@@ -1013,7 +1113,7 @@ module gva_packer
 
     assign packet[port] = packet_held;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge port_clk or negedge rst_n) begin
       if (!rst_n) begin
         active[port]        <= 1'b0;
         needs_load[port]    <= 1'b0;
@@ -1038,7 +1138,7 @@ module gva_packer
     // would need room for two full frames. The words still outstanding are
     // added one cycle after the transfer, from the register, to keep the
     // credit logic of that cycle out of the sum.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge free_clk or negedge rst_n) begin
       if (!rst_n) begin
         free_pending[port]   <= 1'b0;
         free_join[port]      <= 1'b0;
@@ -1068,6 +1168,17 @@ module gva_packer
         end else begin
           free_countdown[port] <= '0;
         end
+      end
+    end
+
+    // FIFO reads and words in flight
+    always_ff @(posedge free_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fifo_read[port]   <= '0;
+        outstanding[port] <= '0;
+      end else begin
+        fifo_read[port]   <= request[port];
+        outstanding[port] <= outstanding_next[port];
       end
     end
   end
@@ -1102,6 +1213,12 @@ module gva_packer
   assert property (@(posedge clk) disable iff (!checking)
     !(decode_go && decode_has_payload && (decode_packet[31:PACKET_ID_BITS] != '0)))
     else $error("packer: accepted packet ID out of range");
+
+  // Lane words load only while their port returns words, so a lane must
+  // never change to a port whose words are already on their way
+  assert property (@(posedge clk) disable iff (!checking)
+    !(transfer && (lane_port[lane_choice] != next_port) && arriving[next_port]))
+    else $error("packer: lane moved to a port with words arriving");
 
   assert property (@(posedge clk) disable iff (!checking)
     !(out_emit && (ring_free == ring_pointer_t'(RING_WORDS))))
