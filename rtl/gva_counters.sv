@@ -30,34 +30,84 @@ module gva_counters
   // Event registers
   // ---------------------------------------------------------------------------
 
-  // The clear is registered with the events, so that a clear and an event of
-  // one cycle land together and the clear wins
+  // Each group of event bits is written on its own gated clock
+  /* verilator lint_off MULTIDRIVEN */
   logic [COUNTERS-1:0] event_seen;
+  /* verilator lint_on MULTIDRIVEN */
   logic [31:0]         missing_seen;
   logic                clear_seen;
 
+  // The clear is registered with the events, so that a clear and an event of
+  // one cycle land together and the clear wins
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      event_seen   <= '0;
-      missing_seen <= '0;
-      clear_seen   <= 1'b0;
+      clear_seen <= 1'b0;
     end else begin
-      for (int port = 0; port < PORTS; port++) begin
-        event_seen[4*port]     <= port_events[port].frame_ok;
-        event_seen[4*port + 1] <= port_events[port].frame_fcs;
-        event_seen[4*port + 2] <= port_events[port].frame_malformed;
-        event_seen[4*port + 3] <= port_events[port].frame_dropped;
+      clear_seen <= clear;
+    end
+  end
+
+  // Port events
+  for (genvar port = 0; port < PORTS; port++) begin : g_port_events
+    logic [3:0] port_event;
+    logic       event_clk;
+
+    assign port_event = {port_events[port].frame_dropped, port_events[port].frame_malformed,
+                         port_events[port].frame_fcs, port_events[port].frame_ok};
+
+    gva_clock_gate u_gate (
+      .clk          (clk),
+      .enable       ((port_event != '0) || (event_seen[4*port +: 4] != '0)),
+      .test_enable  (scan_en),
+      .gated_clk    (event_clk)
+    );
+
+    always_ff @(posedge event_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        event_seen[4*port +: 4] <= '0;
+      end else begin
+        event_seen[4*port +: 4] <= port_event;
       end
-      event_seen[PORT_COUNTERS]     <= engine_events.header;
-      event_seen[PORT_COUNTERS + 1] <= engine_events.unknown_stream;
-      event_seen[PORT_COUNTERS + 2] <= engine_events.wrong_port;
-      event_seen[PORT_COUNTERS + 3] <= engine_events.discard;
-      event_seen[PORT_COUNTERS + 4] <= placement_sent;
-      event_seen[PORT_COUNTERS + 5] <= engine_events.complete;
-      event_seen[PORT_COUNTERS + 6] <= engine_events.close;
-      event_seen[PORT_COUNTERS + 7] <= engine_events.missing_valid;
-      missing_seen                  <= engine_events.missing;
-      clear_seen                    <= clear;
+    end
+  end
+
+  // Engine events
+  logic [ENGINE_COUNTERS-1:0] engine_event;
+  logic                       engine_clk;
+  logic                       missing_clk;
+
+  assign engine_event = {engine_events.missing_valid, engine_events.close, engine_events.complete,
+                         placement_sent, engine_events.discard, engine_events.wrong_port,
+                         engine_events.unknown_stream, engine_events.header};
+
+  gva_clock_gate u_engine_gate (
+    .clk          (clk),
+    .enable       ((engine_event != '0) || (event_seen[PORT_COUNTERS +: ENGINE_COUNTERS] != '0)),
+    .test_enable  (scan_en),
+    .gated_clk    (engine_clk)
+  );
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_seen[PORT_COUNTERS +: ENGINE_COUNTERS] <= '0;
+    end else begin
+      event_seen[PORT_COUNTERS +: ENGINE_COUNTERS] <= engine_event;
+    end
+  end
+
+  // The sum is used only in the cycle after missing_valid, so it loads only then
+  gva_clock_gate u_missing_gate (
+    .clk          (clk),
+    .enable       (engine_events.missing_valid),
+    .test_enable  (scan_en),
+    .gated_clk    (missing_clk)
+  );
+
+  always_ff @(posedge missing_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      missing_seen <= '0;
+    end else begin
+      missing_seen <= engine_events.missing;
     end
   end
 
@@ -105,13 +155,31 @@ module gva_counters
   // ---------------------------------------------------------------------------
 
   // Eight to one per group, then five to one; each stage is registered
+  /* verilator lint_off MULTIDRIVEN */
   logic [GROUPS-1:0][31:0] group_value;
+  /* verilator lint_on MULTIDRIVEN */
   logic [2:0]              group_select;
   logic                    index_known;
 
-  always_ff @(posedge clk) begin
-    for (int group = 0; group < GROUPS; group++) begin
-      group_value[group] <= count[GROUP_SIZE*group + int'(index[2:0])];
+  // The read registers load only when their next value differs, because the
+  // counters change too rarely to clock them every cycle. index_known is low
+  // only in the first cycle after reset, which loads the registers without
+  // reset once before any compare is made.
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    logic [31:0] selected;
+    logic        group_clk;
+
+    assign selected = count[GROUP_SIZE*group + int'(index[2:0])];
+
+    gva_clock_gate u_gate (
+      .clk          (clk),
+      .enable       (!index_known || (group_value[group] != selected)),
+      .test_enable  (scan_en),
+      .gated_clk    (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      group_value[group] <= selected;
     end
   end
 
@@ -125,12 +193,20 @@ module gva_counters
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (index_known) begin
-      value <= group_value[group_select];
-    end else begin
-      value <= '0;
-    end
+  logic [31:0] value_next;
+  logic        value_clk;
+
+  assign value_next = index_known ? group_value[group_select] : 32'd0;
+
+  gva_clock_gate u_value_gate (
+    .clk          (clk),
+    .enable       (!index_known || (value != value_next)),
+    .test_enable  (scan_en),
+    .gated_clk    (value_clk)
+  );
+
+  always_ff @(posedge value_clk) begin
+    value <= value_next;
   end
 
 endmodule
