@@ -55,8 +55,19 @@ module gva_engine
 
   logic       sweep_active;
   logic [7:0] sweep_address;
+  logic       sweep_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // This gate and the lookup and pulse gates also open while rst_n is low. A
+  // register with an asynchronous reset takes it in RTL simulation only on an
+  // edge, and rst_n may already be low when simulation starts.
+  gva_clock_gate u_sweep_gate (
+    .clk          (clk),
+    .enable       (~rst_n | sweep_active | ~core_ready),
+    .test_enable  (scan_en),
+    .gated_clk    (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_active  <= 1'b0;
       sweep_address <= '0;
@@ -314,8 +325,17 @@ module gva_engine
   logic       stream_known;
   logic       wrong_port;
   logic       match_ok;
+  logic       lookup_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Match and block check results
+  gva_clock_gate u_lookup_gate (
+    .clk          (clk),
+    .enable       (~rst_n | step[3] | step[5]),
+    .test_enable  (scan_en),
+    .gated_clk    (lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk or negedge rst_n) begin
     if (!rst_n) begin
       stream       <= '0;
       stream_known <= 1'b0;
@@ -374,7 +394,7 @@ module gva_engine
   logic       beyond_window;
   logic [2:0] forced_shift;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge lookup_clk or negedge rst_n) begin
     if (!rst_n) begin
       block_equal   <= 1'b0;
       block_stale   <= 1'b0;
@@ -633,8 +653,19 @@ module gva_engine
   logic event_discard;
   logic event_complete;
   logic event_close;
+  logic pulse_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Every pulse is a term of step[7], and a header or host job raises
+  // command_valid or host_done, so the gate stays open one cycle more to
+  // clear them
+  gva_clock_gate u_pulse_gate (
+    .clk          (clk),
+    .enable       (~rst_n | step[7] | command_valid | host_done),
+    .test_enable  (scan_en),
+    .gated_clk    (pulse_clk)
+  );
+
+  always_ff @(posedge pulse_clk or negedge rst_n) begin
     if (!rst_n) begin
       command_valid         <= 1'b0;
       host_done             <= 1'b0;
