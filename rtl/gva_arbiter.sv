@@ -99,7 +99,20 @@ module gva_arbiter
   assign grant_header_now  = slot_open & ~choose_host & any_header;
   assign grant_now         = grant_host_now | grant_header_now;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The grant pulses clear in the cycle after a grant, while grant_valid is
+  // high. The gate also opens while rst_n is low, because a register with an
+  // asynchronous reset takes it in RTL simulation only on an edge, and rst_n
+  // may already be low when simulation starts.
+  logic grant_clk;
+
+  gva_clock_gate u_grant_gate (
+    .clk          (clk),
+    .enable       (~rst_n | grant_now | grant_valid),
+    .test_enable  (scan_en),
+    .gated_clk    (grant_clk)
+  );
+
+  always_ff @(posedge grant_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_port     <= '0;
       last_was_host <= 1'b0;
@@ -117,7 +130,7 @@ module gva_arbiter
   // Grant outputs
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge grant_clk or negedge rst_n) begin
     if (!rst_n) begin
       grant_valid <= 1'b0;
       grant_host  <= 1'b0;

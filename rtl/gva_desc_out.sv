@@ -68,7 +68,19 @@ module gva_desc_out
     assign store[entry] = entry_beat;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate also opens while rst_n is low, because a register with an
+  // asynchronous reset takes it in RTL simulation only on an edge, and rst_n
+  // may already be low when simulation starts
+  logic index_clk;
+
+  gva_clock_gate u_index_gate (
+    .clk          (clk),
+    .enable       (!rst_n || store_push || store_pop),
+    .test_enable  (scan_en),
+    .gated_clk    (index_clk)
+  );
+
+  always_ff @(posedge index_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_index <= '0;
       read_index  <= '0;
