@@ -78,7 +78,8 @@ module gva_engine
         sweep_active <= 1'b0;
         core_ready   <= 1'b1;
       end
-    end else if (!core_ready) begin
+    end else begin
+      // The gate stays closed once the core is ready
       sweep_active <= 1'b1;
     end
   end

@@ -527,7 +527,8 @@ module gva_packer
       stage_count <= '0;
     end else if (stage_load) begin
       stage_count <= stage_new_count;
-    end else if (stage_push) begin
+    end else begin
+      // The gate opens only for a load or a push
       stage_count <= stage_count - 1'b1;
     end
   end
