@@ -180,7 +180,7 @@ module gva_packer
 
   // Slot logic
   //
-  // The slot, segment, ring, stage and port gates also open while rst_n is
+  // The slot, segment, ring, send, stage and port gates also open while rst_n is
   // low. A register with an asynchronous reset takes it in RTL simulation only
   // on an edge, and rst_n may already be low when simulation starts.
   logic slot_load;
@@ -377,8 +377,7 @@ module gva_packer
   // Segment scheduling clock
   logic segment_load;
 
-  assign segment_load = !rst_n || choice_valid || (active != '0) || (queue_count != '0) || out_active
-                      || placement_done;
+  assign segment_load = !rst_n || choice_valid || (active != '0) || (queue_count != '0);
 
   gva_clock_gate u_segment_gate (
     .clk          (clk),
@@ -890,6 +889,19 @@ module gva_packer
   assign out_load        = (!out_active || out_end) && start_ok;
   assign queue_pop       = out_load;
 
+  // Output stage clock
+  logic send_load;
+  logic send_clk;
+
+  assign send_load = !rst_n || out_active || placement_done || ((queue_count != '0) && (placements_ready != '0));
+
+  gva_clock_gate u_send_gate (
+    .clk          (clk),
+    .enable       (send_load),
+    .test_enable  (scan_en),
+    .gated_clk    (send_clk)
+  );
+
   always_comb begin
     ring_clear = '0;
     if (out_emit) begin
@@ -900,7 +912,7 @@ module gva_packer
     end
   end
 
-  always_ff @(posedge segment_clk or negedge rst_n) begin
+  always_ff @(posedge send_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_active       <= 1'b0;
       out_beats        <= '0;
