@@ -73,18 +73,27 @@ module gva_rx_parser
   logic       byte_last;
   logic       byte_error;
   logic       byte_valid;
+  logic       input_load;
+  logic       input_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The byte registers load only around transfers, because every reader
+  // qualifies them with input_valid
+  assign input_load = rx_tvalid | input_valid;
+
+  gva_clock_gate u_input_gate (
+    .clk          (clk),
+    .enable       (input_load),
+    .test_enable  (scan_en),
+    .gated_clk    (input_clk)
+  );
+
+  always_ff @(posedge input_clk or negedge rst_n) begin
     if (!rst_n) begin
-      rx_tready   <= 1'b0;
-      accepting   <= 1'b0;
       input_valid <= 1'b0;
       byte_data   <= '0;
       byte_last   <= 1'b0;
       byte_error  <= 1'b0;
     end else begin
-      rx_tready   <= core_ready;
-      accepting   <= rx_tready;
       input_valid <= rx_tvalid;
       byte_data   <= rx_tdata;
       byte_last   <= rx_tlast;
@@ -94,6 +103,41 @@ module gva_rx_parser
 
   // A byte counts only if rx_tready was high when the MAC offered it
   assign byte_valid = input_valid & accepting;
+
+  // ---------------------------------------------------------------------------
+  // Byte clock
+  // ---------------------------------------------------------------------------
+
+  // Frame state, offset and word spacing stay put between bytes once the
+  // port is ready, the frame start is settled and the last word has gone
+  logic       byte_step;
+  logic       byte_clk;
+  logic       port_ready;
+  logic       start_pending;
+  logic       write_pending;
+  logic [1:0] quiet_cycles;
+
+  assign port_ready = core_ready & rx_tready & accepting;
+  assign byte_step  = input_valid | ~port_ready
+                    | start_pending | write_start
+                    | write_pending | write_valid | (quiet_cycles != 2'd3);
+
+  gva_clock_gate u_byte_gate (
+    .clk          (clk),
+    .enable       (byte_step),
+    .test_enable  (scan_en),
+    .gated_clk    (byte_clk)
+  );
+
+  always_ff @(posedge byte_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_tready <= 1'b0;
+      accepting <= 1'b0;
+    end else begin
+      rx_tready <= core_ready;
+      accepting <= rx_tready;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Byte offset
@@ -108,7 +152,7 @@ module gva_rx_parser
 
   // The offset restarts while the port is not ready, so the first byte after
   // core_ready rises starts a frame
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge byte_clk or negedge rst_n) begin
     if (!rst_n) begin
       offset <= '0;
     end else if (!accepting) begin
@@ -127,7 +171,7 @@ module gva_rx_parser
   logic [7:0]  previous_byte;
   logic [15:0] field_word;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge byte_clk or negedge rst_n) begin
     if (!rst_n) begin
       previous_byte <= '0;
     end else if (byte_valid) begin
@@ -146,9 +190,21 @@ module gva_rx_parser
   logic [OFFSET_BITS-1:0] ip_last;
   logic                   at_ip_last;
   logic                   ip_done;
+  logic                   field_load;
+  logic                   field_clk;
+  logic [3:0]             format;
+
+  assign field_load = byte_valid & ((offset == IP_LENGTH_LOW) | (offset == GVSP_FORMAT));
+
+  gva_clock_gate u_field_gate (
+    .clk          (clk),
+    .enable       (field_load),
+    .test_enable  (scan_en),
+    .gated_clk    (field_clk)
+  );
 
   // Only lengths of 48 to 1500 pass, so 11 bits of the total length suffice
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge field_clk or negedge rst_n) begin
     if (!rst_n) begin
       payload_length <= '0;
       ip_last        <= '0;
@@ -160,7 +216,15 @@ module gva_rx_parser
 
   assign at_ip_last = length_known & (offset == ip_last);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge field_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      format <= '0;
+    end else if (byte_valid && offset == GVSP_FORMAT) begin
+      format <= byte_data[3:0];
+    end
+  end
+
+  always_ff @(posedge byte_clk or negedge rst_n) begin
     if (!rst_n) begin
       length_known <= 1'b0;
       ip_done      <= 1'b0;
@@ -243,7 +307,7 @@ module gva_rx_parser
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge byte_clk or negedge rst_n) begin
     if (!rst_n) begin
       malformed <= 1'b0;
     end else if (!accepting || frame_end) begin
@@ -264,7 +328,7 @@ module gva_rx_parser
   logic frame_enabled;
   logic enabled_now;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge byte_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_enabled <= 1'b0;
     end else if (first_byte) begin
@@ -284,7 +348,6 @@ module gva_rx_parser
   logic                   header_clk;
   logic [HEADER_BITS-1:0] header_bytes;
   logic [7:0]             hash;
-  logic [3:0]             format;
 
   assign header_shift = byte_valid
                       & (((offset >= IP_SOURCE_FIRST) & (offset <= IP_SOURCE_LAST))
@@ -306,21 +369,14 @@ module gva_rx_parser
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Every hash byte is also a shifted byte
+  always_ff @(posedge header_clk or negedge rst_n) begin
     if (!rst_n) begin
       hash <= '0;
     end else if (byte_valid && offset == IP_SOURCE_FIRST) begin
       hash <= byte_data;
     end else if (header_shift && offset < GVSP_BLOCK_FIRST) begin
       hash <= hash ^ byte_data;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      format <= '0;
-    end else if (byte_valid && offset == GVSP_FORMAT) begin
-      format <= byte_data[3:0];
     end
   end
 
@@ -333,7 +389,6 @@ module gva_rx_parser
   // first word at offset 46, and a frame that ends while it waits never
   // touches the FIFO.
   logic end_busy;
-  logic start_pending;
   logic start_request;
   logic start_issue;
   logic frame_started;
@@ -341,7 +396,7 @@ module gva_rx_parser
   assign start_request = (first_byte & port_enable) | start_pending;
   assign start_issue   = start_request & ~end_busy & ~frame_end;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge byte_clk or negedge rst_n) begin
     if (!rst_n) begin
       start_pending <= 1'b0;
       frame_started <= 1'b0;
@@ -421,15 +476,13 @@ module gva_rx_parser
 
   // Full words are at least four bytes apart, but a short last payload word
   // can follow the one before it closely, so it waits for the four-cycle gap
-  logic       write_pending;
-  logic [1:0] quiet_cycles;
   logic       write_allowed;
   logic       write_issue;
 
   assign write_allowed = (quiet_cycles == 2'd3);
   assign write_issue   = (word_ready | write_pending) & write_allowed;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge byte_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid   <= 1'b0;
       write_pending <= 1'b0;
@@ -464,6 +517,8 @@ module gva_rx_parser
   logic      [END_STAGES-1:0] end_valid;
   logic      [END_STAGES-1:0] end_started;
   end_kind_e [END_STAGES-1:0] end_kind;
+  logic                       end_step;
+  logic                       end_clk;
 
   always_comb begin
     if (!enabled_now) begin
@@ -479,7 +534,19 @@ module gva_rx_parser
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The pipeline and the event pulses move only while a frame end is in
+  // flight or an event is still asserted. A stage's kind is read only with
+  // its valid bit, so idle stages keep stale kinds.
+  assign end_step = frame_end | (|end_valid) | (|events);
+
+  gva_clock_gate u_end_gate (
+    .clk          (clk),
+    .enable       (end_step),
+    .test_enable  (scan_en),
+    .gated_clk    (end_clk)
+  );
+
+  always_ff @(posedge end_clk or negedge rst_n) begin
     if (!rst_n) begin
       end_valid   <= '0;
       end_started <= '0;
@@ -507,7 +574,7 @@ module gva_rx_parser
   assign decide_kind    = end_kind[END_STAGES-1];
   assign admit          = decide & decide_started & (decide_kind == END_OK) & ~frame_overflow;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge end_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_commit           <= 1'b0;
       write_rollback         <= 1'b0;
