@@ -38,15 +38,19 @@ module gva_payload_fifo
   // Write pointers
   // ---------------------------------------------------------------------------
 
-  address_t write_pointer;
-  address_t frame_start;
-  address_t committed;
-  address_t free_boundary;
-  logic     overflow;
-  address_t space;
-  logic     word_accepted;
-  address_t pointer_written;
-  address_t pointer_rolled;
+  address_t   write_pointer;
+  address_t   frame_start;
+  address_t   committed;
+  address_t   free_boundary;
+  logic       overflow;
+  address_t   space;
+  logic       word_accepted;
+  address_t   pointer_written;
+  address_t   pointer_rolled;
+  logic [1:0] buffer_count;
+  logic       write_step;
+  logic       write_clk;
+  logic       free_clk;
 
   // One word stays unused so that equal pointers mean empty
   assign space = free_boundary - write_pointer - 1'b1;
@@ -55,16 +59,23 @@ module gva_payload_fifo
   assign pointer_written = word_accepted ? write_pointer + 1'b1 : write_pointer;
   assign pointer_rolled  = write_rollback ? frame_start : pointer_written;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Pointers and the write buffer move only with a parser request or while
+  // the buffer still holds a word
+  assign write_step = write_start | write_valid | write_rollback | (buffer_count != '0);
+
+  gva_clock_gate u_write_gate (
+    .clk          (clk),
+    .enable       (write_step),
+    .test_enable  (scan_en),
+    .gated_clk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       frame_start   <= '0;
-      committed     <= '0;
       overflow      <= 1'b0;
     end else begin
-      if (write_commit) begin
-        committed <= pointer_written;
-      end
       if (write_start) begin
         frame_start <= pointer_rolled;
         if (space < address_t'(SLOT_WORDS / 2)) begin
@@ -83,10 +94,27 @@ module gva_payload_fifo
     end
   end
 
+  // The committed pointer feeds only the checks. It stays on the free clock
+  // so that write_commit, which synthesis removes, does not join the gate.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      committed <= '0;
+    end else if (write_commit) begin
+      committed <= pointer_written;
+    end
+  end
+
+  gva_clock_gate u_free_gate (
+    .clk          (clk),
+    .enable       (free_valid),
+    .test_enable  (scan_en),
+    .gated_clk    (free_clk)
+  );
+
+  always_ff @(posedge free_clk or negedge rst_n) begin
+    if (!rst_n) begin
       free_boundary <= '0;
-    end else if (free_valid) begin
+    end else begin
       free_boundary <= free_address;
     end
   end
@@ -98,7 +126,6 @@ module gva_payload_fifo
   // Parser write buffer
   // ---------------------------------------------------------------------------
 
-  logic [1:0]      buffer_count;
   logic            buffer_head;
   logic            buffer_tail;
   address_t [1:0]  buffer_address;
@@ -130,7 +157,7 @@ module gva_payload_fifo
     assign buffer_data[entry]    = entry_data;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_count <= '0;
       buffer_head  <= 1'b0;
@@ -155,6 +182,8 @@ module gva_payload_fifo
   logic [1:0]   slot_index;
   address_t     slot_base;
   logic         slot_clk;
+  logic         slot_step;
+  logic         slot_step_clk;
 
   assign slot_hit = slot_write_valid && (slot_write_port == PORT_ID);
 
@@ -172,7 +201,16 @@ module gva_payload_fifo
     slot_base <= slot_write_address;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign slot_step = slot_hit || slot_active || command_stored;
+
+  gva_clock_gate u_slot_step_gate (
+    .clk          (clk),
+    .enable       (slot_step),
+    .test_enable  (scan_en),
+    .gated_clk    (slot_step_clk)
+  );
+
+  always_ff @(posedge slot_step_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_active    <= 1'b0;
       slot_index     <= '0;
@@ -205,8 +243,27 @@ module gva_payload_fifo
   logic [6:0] base_credits;
   logic       a_taken;
   logic [1:0] served;
+  logic [1:0] served_issued;
+  logic [1:0] served_returned;
+  logic [1:0] returned_count;
+  logic       request_step;
+  logic       request_clk;
+  logic       read_step;
+  logic       read_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The packer zeroes a request that grants nothing, and only a load reads
+  // the address, so an idle request need not be copied
+  assign request_step = read_request.load | (read_request.credit != '0)
+                      | request.load | (request.credit != '0);
+
+  gva_clock_gate u_request_gate (
+    .clk          (clk),
+    .enable       (request_step),
+    .test_enable  (scan_en),
+    .gated_clk    (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
       request <= '0;
     end else begin
@@ -228,7 +285,19 @@ module gva_payload_fifo
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Reads and their return counts rest once every credit is served and the
+  // last count has gone back to zero
+  assign read_step = request.load | (request.credit != '0) | (credits != '0)
+                   | (served_issued != '0) | (served_returned != '0) | (returned_count != '0);
+
+  gva_clock_gate u_read_gate (
+    .clk          (clk),
+    .enable       (read_step),
+    .test_enable  (scan_en),
+    .gated_clk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_address <= '0;
       credits      <= '0;
@@ -291,14 +360,11 @@ module gva_payload_fifo
 
   // A grant in cycle t is served from cycle t+1 on; words served in cycle s
   // reach read_data in cycle s+3 (macro, wrapper register, this register).
-  logic [1:0]  served_issued;
-  logic [1:0]  served_returned;
-  logic [1:0]  returned_count;
   logic [31:0] returned_first;
   logic [31:0] returned_second;
   logic        data_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       served_issued   <= '0;
       served_returned <= '0;
