@@ -285,9 +285,9 @@ module gva_payload_fifo
     end
   end
 
-  // Reads and their return counts rest once every credit is served and the
-  // last count has gone back to zero
-  assign read_step = request.load | (request.credit != '0) | (credits != '0)
+  // Reads rest once the last served count has returned. Credits left over
+  // always come with a served count, so they need no term of their own.
+  assign read_step = request.load | (request.credit != '0)
                    | (served_issued != '0) | (served_returned != '0) | (returned_count != '0);
 
   gva_clock_gate u_read_gate (

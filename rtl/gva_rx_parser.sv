@@ -109,7 +109,8 @@ module gva_rx_parser
   // ---------------------------------------------------------------------------
 
   // Frame state, offset and word spacing stay put between bytes once the
-  // port is ready, the frame start is settled and the last word has gone
+  // port is ready, the frame start is settled and the last word has gone.
+  // write_valid needs no term, since it always falls while quiet_cycles counts.
   logic       byte_step;
   logic       byte_clk;
   logic       port_ready;
@@ -120,7 +121,7 @@ module gva_rx_parser
   assign port_ready = core_ready & rx_tready & accepting;
   assign byte_step  = input_valid | ~port_ready
                     | start_pending | write_start
-                    | write_pending | write_valid | (quiet_cycles != 2'd3);
+                    | write_pending | (quiet_cycles != 2'd3);
 
   gva_clock_gate u_byte_gate (
     .clk          (clk),
