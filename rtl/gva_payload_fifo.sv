@@ -60,8 +60,10 @@ module gva_payload_fifo
   assign pointer_rolled  = write_rollback ? frame_start : pointer_written;
 
   // Pointers and the write buffer move only with a parser request or while
-  // the buffer still holds a word
-  assign write_step = write_start | write_valid | write_rollback | (buffer_count != '0);
+  // the buffer still holds a word. This gate and the free and read gates
+  // also open in reset, because a simulation from a random start state in
+  // which rst_n never falls applies the reset only on a clock edge.
+  assign write_step = ~rst_n | write_start | write_valid | write_rollback | (buffer_count != '0);
 
   gva_clock_gate u_write_gate (
     .clk          (clk),
@@ -106,7 +108,7 @@ module gva_payload_fifo
 
   gva_clock_gate u_free_gate (
     .clk          (clk),
-    .enable       (free_valid),
+    .enable       (~rst_n | free_valid),
     .test_enable  (scan_en),
     .gated_clk    (free_clk)
   );
@@ -287,7 +289,7 @@ module gva_payload_fifo
 
   // Reads rest once the last served count has returned. Credits left over
   // always come with a served count, so they need no term of their own.
-  assign read_step = request.load | (request.credit != '0)
+  assign read_step = ~rst_n | request.load | (request.credit != '0)
                    | (served_issued != '0) | (served_returned != '0) | (returned_count != '0);
 
   gva_clock_gate u_read_gate (

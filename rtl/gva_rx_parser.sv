@@ -537,8 +537,10 @@ module gva_rx_parser
 
   // The pipeline and the event pulses move only while a frame end is in
   // flight or an event is still asserted. A stage's kind is read only with
-  // its valid bit, so idle stages keep stale kinds.
-  assign end_step = frame_end | (|end_valid) | (|events);
+  // its valid bit, so idle stages keep stale kinds. The gate also opens in
+  // reset, because a simulation from a random start state in which rst_n
+  // never falls applies the reset only on a clock edge.
+  assign end_step = ~rst_n | frame_end | (|end_valid) | (|events);
 
   gva_clock_gate u_end_gate (
     .clk          (clk),
