@@ -271,16 +271,25 @@ for {set round 0} {$round < 6} {incr round} {
 # FIFO group spread
 # ------------------------------------------------------------------------------
 
-# A group's macro pins can sit on a leaf of their own and arrive well before its read registers. Pins more
-# than 0.2 ns ahead of the group's latest get a buffer in front of them, leaf net by leaf net.
+# A group's macro pins can sit on a leaf of their own and arrive well before its read registers. Sinks more
+# than 0.2 ns ahead of the group's latest get a buffer in front of them, leaf net by leaf net. The sinks are
+# the macro's clock pins and the read registers, which lie behind a clock gate, so they are found by name.
 set group_spread 0.2
+foreach inst [$block getInsts] {
+    if {![regexp {^g_port\\?\[(\d+)\\?\]\.u_fifo\.u_ram\.(u_macro|[ab]_read_data)} [$inst getName] -> port]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" && ![$iterm isOutputSignal]} {
+            lappend group_sinks($port) $iterm
+        }
+    }
+}
 for {set round 0} {$round < 3} {incr round} {
     set added 0
-    foreach port [lsort -integer [array names group_pins]] {
-        set arrivals [lmap iterm $group_pins($port) { get_property [sta_pin $iterm] arrival_max_rise }]
+    foreach port [lsort -integer [array names group_sinks]] {
+        set arrivals [lmap iterm $group_sinks($port) { get_property [sta_pin $iterm] arrival_max_rise }]
         set latest [tcl::mathfunc::max {*}$arrivals]
         set early {}
-        foreach iterm $group_pins($port) arrival $arrivals {
+        foreach iterm $group_sinks($port) arrival $arrivals {
             if {$arrival < $latest - $group_spread} { dict lappend early [[$iterm getNet] getName] $iterm }
         }
         dict for {net iterms} $early {
