@@ -8,6 +8,7 @@ include scripts/checks.mk
 include model/model.mk
 include tb/bench.mk
 include scripts/ci.mk
+include scripts/mutants.mk
 include scripts/signoff_checks.mk
 include scripts/bist_netlist.mk
 
