@@ -12,7 +12,9 @@ with a concrete case. The changed plan was reviewed again in the same way,
 which gave DR-13 to DR-16. The change that answered DR-26 and DR-27 was
 reviewed once more by a reviewer who had only the requirements and the changed
 sections, which gave DR-28 to DR-34. DR-35 was found by the sign-off crossings
-check on release run 4. Table 1 gives each fault, its severity, the fix now
+check on release run 4. The clocking, reset and floorplan changes of release
+1.1 (power recovery) were reviewed by a reviewer who had only the requirements
+and the changed specification, which gave DR-36 to DR-44. Table 1 gives each fault, its severity, the fix now
 in the Bearberry-GVA design specification, and the test or run that covers
 it.
 
@@ -331,3 +333,80 @@ it.
        of its own, with the same edge counts as before (design specification,
        section 9.3).
      - sign-off crossings check, bench run resets
+   * - DR-36
+     - Every new enable of a group with reset is open while the datapath reset
+       is asserted, and the datapath reset is held through the whole memory
+       BIST, so those groups are clocked in every cycle of the test.
+     - minor
+     - No change. The registers of these groups were free-running in release
+       1.0, so the BIST draws no more clock power than before. Power in BIST
+       is not a target, and is not measured.
+     - not covered (README open list)
+   * - DR-37
+     - The enables' reset terms read the core reset, but the reset tree's
+       loads were counted as reset pins and a few logic inputs, and these
+       paths end at gates whose clock arrives early.
+     - minor
+     - The reset-reading logic inputs, the enables' reset terms among them,
+       are loads of the tree at its first level (design specification,
+       section 9.4), and each is a clock-gating setup check at the slow
+       corner.
+     - sign-off slack
+   * - DR-38
+     - The top levels of the reset tree span the die, beyond the estimate for
+       which sg13g2_buf_16 was sized, and no check covers crosstalk on these
+       long asynchronous nets.
+     - major
+     - The nets above level 2 are routed at twice the width and spacing. The
+       router's estimate still finds up to 0.80 of the supply of possible
+       coupled noise on the root and on a few repair nets ahead of reset
+       pins. Sign-off has no crosstalk check, so this stays open.
+     - not covered (README open list)
+   * - DR-39
+     - The text did not say how long the compare stages' gate stays open, so
+       a test that mbist_en ends early could leave a stage holding an access
+       command.
+     - minor
+     - bist_stage_enable is high from the start of a test until the next
+       reset of the controller, and for three cycles after every reset
+       (section 15.3), so the drain, an early end and the idle command are
+       clocked through.
+     - bench runs mbist and resets, four-state reset check
+   * - DR-40
+     - The clk_axil padding aim was not derived from a result, and a later
+       clk_axil tree could break the skew or insertion limit.
+     - minor
+     - The aim of 0.05 ns short of the clk mean follows the routed result of
+       release 1.0 (0.23 ns short for an aim of 0.15); both limits are
+       measured on every layout, with the earliest and latest sinks listed.
+     - check-clock
+   * - DR-41
+     - The turned tables were judged on release 1.0's netlist only, and
+       turning the first bitmap bank lengthens the engine's cycle-5 and
+       cycle-7 paths to the tables.
+     - minor
+     - Release 1.1's netlist was laid out with the turned tables; its
+       global-route overflow and the slack of every table path are in the run
+       record of release 1.1.
+     - sign-off slack
+   * - DR-42
+     - The power claim rests on a per-register figure for gates that rarely
+       open, and with gating, power follows traffic, so a workload of large
+       frames could draw more than the minimum-frame peak used for IR and EM.
+     - minor
+     - Power is measured by sign-off at the workload run. Power with large
+       frames is not measured.
+     - sign-off power; large frames not covered
+   * - DR-43
+     - The reset of the read registers and the distribution of the BIST reset
+       to the 16 read records were not stated.
+     - minor
+     - The read registers take no reset (section 15.3). The BIST reset reaches
+       82 pins and is left to repair.
+     - bench run mbist, memory BIST on the final netlist
+   * - DR-44
+     - Stale figures and a leaf-driver sentence from before the change, and two
+       tables numbered 14.
+     - minor
+     - Fixed in the text.
+     - review of the text

@@ -68,7 +68,7 @@ the unit that holds them.
    gva_regs         1     configuration, table operations, read answers           205
    gva_counters     1     40 counters of 32 bits and their registered read mux    1,549
    gva_mbist        1     March C- controller                                     40
-   gva_clock_gate   184   sg13g2_slgcp_1 with test enable                         0
+   gva_clock_gate   333   sg13g2_slgcp_1 with test enable                         0
    gva_reset_sync   3     reset synchronizer with test bypass and BIST hold       9
    gva_sync_bit     4     two-stage synchronizer                                  8
    ================ ===== ======================================================= =========
@@ -325,7 +325,7 @@ Table 4 lists the 16 macros, where 2P is RM_IHPSG13_2P_512x32_c2_bm_bist and
 instance names given. The bit-mask pins are tied high, A_DLY and B_DLY are
 tied to 1, and each BIST_CLK pin shares the clock net of its port. Each macro
 sits behind a wrapper that registers its read data at the macro and holds the
-BIST compare stage (section 15.2).
+BIST compare stage (section 15.3).
 
 .. table:: Table 4. SRAM macros
 
@@ -623,6 +623,42 @@ hold their values through the reset.
 The gating makes rst_axil_n to axil_bvalid and axil_rvalid a combinational
 path, which the constraints must time as a port-to-port path.
 
+9.4 Core reset distribution
+---------------------------
+
+The clocked copy of ``rst_n`` reaches 9,542 reset pins (9,578 loads with the
+logic inputs that read it, the reset terms of the clock gates' enables among
+them) in one clock cycle, so it is distributed by a
+tree that placement builds by region, like a clock tree, before any repair.
+The loads are halved at the median of their wider extent until each group
+holds at most 8 within 150 um (half-perimeter), and a buffer at the centre of
+each group drives it. The buffers are grouped the same way within 400 um and
+then 1,200 um, and the last level spans the die. Each buffer is the smallest
+of sg13g2_buf_4, sg13g2_buf_8 and sg13g2_buf_16 whose estimated load (pins and
+a star of wire from its place) stays below 0.2, 0.4 or 0.8 pF, which gives
+edges of about 0.3 ns at the slow corner. A root buffer beside the test
+multiplexer that selects the pin in scan test drives the top level. Table 7a
+gives the levels of release 1.1.
+
+.. table:: Table 7a. Levels of the core reset tree
+
+   ===== ======== ============= ============================================
+   Level Buffers  Group reach   Loads of a buffer
+   ===== ======== ============= ============================================
+   1     1,250    150 um        reset pins and reset-reading logic inputs
+   2     167      400 um        level 1 buffers
+   3     23       1,200 um      level 2 buffers
+   4     3        the die       level 3 buffers
+   root  1        beside the    the 3 level 4 buffers
+                  multiplexer
+   ===== ======== ============= ============================================
+
+Every reset pin is reached through exactly five buffers. The buffers and
+their nets are kept from repair, which would otherwise chain small buffers by
+timing alone, and the nets above level 2, which run for hundreds of microns,
+are routed at twice the width and spacing. The recovery and removal checks of
+the sign-off timing cover the tree at both corners.
+
 10 Modes
 ========
 
@@ -674,8 +710,8 @@ read paths of the macros into their read registers.
    ========================================================== ========= =========
 
 The FIFO read registers therefore sit at the macro's output pins, and each
-FIFO macro and its read registers hang on one leaf driver with a local skew
-of at most 0.25 ns, which leaves 0.23 ns for the wire. The table macros
+FIFO macro and its read registers hang on one tap of the clock tree (section
+13) with a local skew of at most 0.25 ns, which leaves 0.23 ns for the wire. The table macros
 tolerate the block-wide skew of 0.6 ns.
 
 The macro inputs need no setup margin beyond the usual, since the address
@@ -746,6 +782,23 @@ counters and BIST controller sit in the north. Only R0 and MX are used, each
 macro keeps a 20 um halo, and the channels carry soft blockages at their
 mouths.
 
+The two table macros next to the open middle, the context high half
+(u_ctx_ram_hi, R0) and the first bitmap bank (u_bitmap_ram0, MX), face the
+middle rather than their channel, so their wires leave along the whole macro
+edge. With every pair facing its channel, 1,799 nets crossed the line
+y = 2,700 um at the south edge of the north group, most of them in the 285 um
+central column on their way to the context channel's mouth, and global routing
+of the placed release 1.0 netlist overflowed by 1,215 tracks. Turned, and with
+placement that swells cells where routes crowd, the same netlist overflowed by
+93 to 123 tracks at placement and by 13 once the clock tree was built (run
+record of release 1.1).
+
+Every macro's read registers are kept by a region in a 24 um band beside its
+data pins: in the middle of the channel for the tables that face it, and
+beside the pin edge, just outside the halo, for the two turned tables and for
+every FIFO macro. Without the FIFO bands the routability-driven placer drew
+port 0's read registers 900 um along the column.
+
 Table 11 gives the pins by edge.
 
 .. table:: Table 11. Pins by edge
@@ -766,7 +819,8 @@ Table 11 gives the pins by edge.
 The clk pin enters at the middle of the west edge, in the gap between FIFO
 pairs 1 and 2. It is on Metal5, midway between the two supply straps nearest
 the centre line and as wide as the trunk, so the double-width trunk leaves it
-straight. The gap holds no cells, so the pin drives the trunk unbuffered east
+straight. The Metal5 straps are 8 um wide, VDD and VSS alternating every
+20 um from 10 um above the core's edge. The gap holds no cells, so the pin drives the trunk unbuffered east
 through it to a junction buffer in the middle of the central column. The
 spine is a binary tree of sg13g2_buf_16 along the column. The junction drives
 one buffer at the middle of the north half and one at the middle of the south
@@ -780,11 +834,13 @@ a macro: six ribs on the west and nine on the east, of which fourteen carry
 sinks. Each rib has a driver (sg13g2_buf_16) beside the spine, on the quarter
 buffer whose stretch holds the rib, and the driver drives the whole rib, up
 to about 850 um, as one stage. Every sink goes to the nearest rib on its side
-of the spine, gated registers included. Each FIFO macro's clock pins and its
-read registers (68 pins) hang on a driver of their own, which is a tap of its
-rib. The other sinks of a rib are halved at their median until each part
+of the spine, gated registers included. Each FIFO macro's clock pins and the
+clock gate of its read registers (64 registers behind the gate) hang on a
+driver of their own, which is a tap of its rib, so the macro and its read
+registers are reached through the same four levels. The other sinks of a rib are halved at their median until each part
 needs at most 8 upper buffers, and a tap buffer (sg13g2_buf_8) is placed at
-the centre of each part. This gives 21 taps and 8 FIFO group drivers.
+the centre of each part. This gives 24 taps and 8 FIFO group drivers in
+release 1.1.
 
 Below every tap lie exactly four levels:
 
@@ -800,8 +856,8 @@ Every clk sink is therefore reached through the same nine cells from the pin,
 and no tap waits for a deeper tree. A clock gate drives only the branch buffer
 beside it, because the delay of the weak gate cell follows its load. A gate
 whose registers fall under more than one branch is copied, with the same
-enable and test enable, once for each further branch, so the 182 clock gates
-of clk stand as 615 cells in the layout.
+enable and test enable, once for each further branch, so the 331 clock gates
+of clk stand as 921 cells in the layout of release 1.1.
 
 The taps are balanced on the global routes, since the placement estimate
 takes lower-layer values for the trunk and reads a long rib far slower than
@@ -830,11 +886,16 @@ The skew of all sinks of both clocks, macro clock pins included, stays within
 0.6 ns at all corners, and within 0.25 ns between each FIFO macro and its
 read registers. Run 14 has 0.49, 0.27 and 0.17 ns of skew at the slow, typical
 and fast corners, and 0.05 ns in the worst FIFO group. The clk_axil tree, 117
-sinks behind its north pin and two clock gates, is built by the tree builder
-and padded at its root to 0.15 ns short of the mean arrival of clk, so that
+sinks behind its north pin and its clock gates, is built by the tree builder
+and padded at its root to 0.05 ns short of the mean arrival of clk, so that
 the synchronous paths between the domains and the port budgets see nearly one
-arrival. Routing and repair moved it about 0.18 ns later than clk when it was
-padded to the mean itself, and its latest sink then passed 3.0 ns.
+arrival. Padded to 0.15 ns short, as in release 1.0, it ended 0.23 ns short
+of the clk mean on the routed layout, and its earliest sinks (1.921 ns at the
+slow corner, behind u_axil.u_write_data_gate) set the skew of both clocks at
+0.512 ns, while the latest sinks were packer ring registers behind tap 0's
+delay buffer and a ring gate (2.434 ns). The clock check lists the five
+earliest and the five latest sinks of every run with the cells that clock
+them.
 
 14 Power grid
 =============
@@ -936,12 +997,34 @@ Each flip-flop is a scan flip-flop on one of 16 chains, stitched by
 placement after the first global placement. The clk_axil flip-flops (about
 160) form chain 15, and the clk flip-flops share chains 0 to 14, about 940
 each, so a shift takes about 940 cycles (38 us at 25 MHz). The scan ports are
-in the RTL with scan_out tied low until stitching. A register group with a
-load enable of 16 bits or more is clock-gated through ``gva_clock_gate``
-(sg13g2_slgcp_1), whose test enable comes from scan_en. scan_en is buffered as
-a tree.
+in the RTL with scan_out tied low until stitching. Clock gates come only from
+``gva_clock_gate`` (sg13g2_slgcp_1), whose test enable comes from scan_en, so
+a shift clocks every flip-flop. scan_en is buffered as a tree.
 
-15.2 Memory BIST
+15.2 Clock gating
+-----------------
+
+Every register group that need not load in every cycle is clock-gated, of
+whatever width: a group loads on the event that can change it (a valid byte,
+a field's offset, a frame end, a read, a grant, a command or slot of its
+port), and a pipeline register loads only while its stage holds something.
+Release 1.0 gated only groups of 16 bits or more, and its 4,248 free-running
+registers took 21.17 mW of the 45.07 mW at the workload, about 5 uW each,
+against 0.38 uW for a gated one (run record of release 1.1). Only the
+synchronizers, the reset copies, the read records of the macro wrappers and
+the few registers of the FIFO controller that feed checks alone stay on the
+free clock. Synthesis of release 1.1 gives 333 clock gates, against 184.
+
+Each enable is built from registers or ports and a few gates, and is timed at
+the slow corner against the gate's clock, which arrives about 0.5 ns before
+the registers' clocks. Every enable of a group with reset is also open while
+the domain's reset is asserted, so that the group is reset at a clock edge
+in simulation as well as by its asynchronous pin. A gate whose enable stays
+open in most cycles at the workload is kept where it still stops the clock
+in a third of them: the parsers' input and byte gates are open in 62% to 67%
+of cycles.
+
+15.3 Memory BIST
 ----------------
 
 ``gva_mbist`` runs March C- (w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0,
@@ -956,10 +1039,10 @@ before the first access and drops it one cycle after the last, so MEN and
 BIST_MEN are low in the cycles around each BIST_EN edge. mbist_done rises at
 the end, and mbist_fail is the OR of the sixteen fail bits.
 
-Table 14 derives the length of the test in clk edges, from the first edge
+Table 15 derives the length of the test in clk edges, from the first edge
 that samples mbist_en high to the first edge that samples mbist_done high.
 
-.. table:: Table 14. Length of the memory BIST
+.. table:: Table 15. Length of the memory BIST
 
    ============================== ====== ==========================================
    Step                           Edges  Reason
@@ -988,3 +1071,22 @@ test. After mbist_en falls the controller passes through LEAVE to IDLE, and a
 new rise of mbist_en runs the whole test again. The result registers follow
 the synchronized enable, so mbist_en must be sampled low at three edges before
 the new rise, or the result of the earlier test shows again for one cycle.
+
+The controller, the compare stages and the fail bits are clock-gated. The
+controller's gate is open while the synchronized enable is high, while it is
+out of IDLE and while its settle counter runs. That counter is reset to 3 and
+counts down in IDLE, so the stages, which take no reset, are clocked for three
+cycles after every reset of the controller and take the idle command. The
+wrappers' stage gate opens on bist_stage_enable, which is high for those
+three cycles and from the start of a test until the next reset of the
+controller, so a test that mbist_en ends early, the drain and the idle
+command that follows are all clocked through.
+
+The read registers at each macro load only in the cycle after an edge that
+sampled a read on the macro, functional or BIST, which a one-bit read record
+(read_done) in each wrapper keeps. The kit's SRAM models change A_DOUT and
+B_DOUT only at such an edge and hold them through writes and idle cycles, so
+the registers equal the macro outputs one cycle late, as before. The record
+takes the BIST reset, since the datapath reset is held during the test, and
+is set by it, so that a read cut short by a reset still reaches the registers.
+The read registers themselves take no reset (their RESET_B is tied high).
