@@ -444,7 +444,28 @@ its total supply budget less the block's 1.6% at peak. VDD drop and VSS
 bounce are limited separately, so the collapse across a cell can reach the
 sum of both rails.
 
+11 Spare cells
+==============
+
+The layout holds 87 clusters of spare cells for a metal-only change, 696
+cells or about 1% of the instances, on a 189 um grid over the standard-cell
+area and at least 60 um from the macros and the clock gap. Each cluster has a
+scan flip-flop with reset (sg13g2_sdfrbpq_1), a NAND2, a NOR2, an inverter, a
+buffer, a MUX2 and two tie-low cells, since one tie cell would drive 14 inputs
+against the fanout limit of 8. Every input is tied low, the flip-flop's clock
+and reset included, so it is held in reset with its output at 0, and every
+output is open. The spares are placed after the scan chains are stitched and
+join no chain. Repair leaves them as they are: all but the flip-flops are
+marked don't-touch, and repair neither removes nor resizes flip-flops. They
+are not part of the synthesized netlist, and the final netlist still proves
+equal to the RTL. Appendix B gives their places.
+
 Appendix A. Pins
 ================
 
 .. include:: integration_pins.rst
+
+Appendix B. Spare cells
+=======================
+
+.. include:: integration_spares.rst

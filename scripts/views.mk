@@ -8,7 +8,7 @@ VIEW_MODES    := func shift mbist
 VIEW_SCRIPTS  := flow/views.tcl scripts/insertion_delay.tcl scripts/port_timing.tcl
 PIN_TABLE     := doc/integration_pins.rst
 
-.PHONY: views pin-table
+.PHONY: views pin-table spare-table
 
 views: $(VIEWS)/gva.gds $(VIEWS)/gva.lef $(VIEWS)/gva.v $(VIEWS)/gva_sim.v \
        $(VIEW_CORNERS:%=$(VIEWS)/gva_%.lib) $(VIEW_MODES:%=$(VIEWS)/gva_%.sdc) \
@@ -61,3 +61,6 @@ $(VIEWS)/compare.rst: $(VIEW_CORNERS:%=$(VIEWS)/gva_%.lib) scripts/compare_views
 
 pin-table: $(VIEWS)/gva.lef
 	python3 -B scripts/pin_table.py $< --out $(PIN_TABLE)
+
+spare-table: $(RESULTS)/3_place.odb
+	python3 -B scripts/spare_table.py $(RESULTS)/reports/spares.txt --out doc/integration_spares.rst
