@@ -11,6 +11,7 @@ second and duty of every pin, from the workload run of the final netlist).
 
 Each register's clock pin is traced back through buffers and delay cells to its
 source: a clock gate (the register is gated) or a clock port (free-running).
+Spare flip-flops, whose clock pin is tied, are counted apart.
 A register's load rate is the share of clock cycles in which its output
 changes; it is the least enable activity that the register could have. A gated
 register's enable activity is its gate's output pulse rate over the clock's.
@@ -152,6 +153,10 @@ def main():
             classes["other"] += p
             continue
         kind, src = trace(insts, driver, pins["CLK"])
+        if kind == "other" and insts[src][0].startswith("sg13g2_tie"):
+            classes["spare"] += p
+            classes["spare_n"] += 1
+            continue
         clock = src if kind == "port" else None
         if kind == "gate":
             gpins = insts[src][1]
@@ -206,6 +211,7 @@ def main():
           f"gated registers {classes['gated_n']} {classes['gated']*1e3:.2f} mW; "
           f"clock gates {classes['gates_n']} {classes['gates']*1e3:.2f} mW; "
           f"macros {classes['macros_n']} {classes['macros']*1e3:.2f} mW; "
+          f"spare flip-flops {classes['spare_n']} {classes['spare']*1e3:.2f} mW; "
           f"other cells {classes['other']*1e3:.2f} mW; total {totals['all']*1e3:.2f} mW")
 
     if a.groups:
