@@ -26,6 +26,7 @@ BUFFER_RE = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+)$")
 
 CLASSES = ["clock", "reset", "scan enable", "ports", "hold", "setup repair", "slew, load and fan-out repair",
            "macro pins (ECO)", "spare", "other"]
+ROWS = {"spare": "spare cells, all kinds"}
 
 
 def clean(name):
@@ -77,6 +78,8 @@ def classify(name, cell, pins, insts, loads, ports):
     out = pins.get("X")
     if name.startswith(("clk_", "clkbuf_")):
         return "clock"
+    if name.startswith("reset_tree_"):
+        return "reset"
     ends = reach(insts, loads, out) if out else set()
     if ends & CLOCK_PINS or "GATE" in ends and name.startswith("clk"):
         return "clock"
@@ -117,7 +120,7 @@ def main():
     rows = CLASSES + ["all buffers", "tie cells", "instances"]
     print("purpose\t" + "\t".join(p for p, _ in columns))
     for row in rows:
-        print(row + "\t" + "\t".join(str(c[row]) for _, c in columns))
+        print(ROWS.get(row, row) + "\t" + "\t".join(str(c[row]) for _, c in columns))
 
 
 if __name__ == "__main__":
