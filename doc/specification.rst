@@ -864,6 +864,12 @@ takes lower-layer values for the trunk and reads a long rib far slower than
 its routed wire. An early tap is first slowed by a smaller tap buffer, down to
 sg13g2_buf_2, and then by smaller upper buffers. Delay cells at the tap inputs
 then close what remains, to within the shortest delay cell of the latest tap.
+Routing moves the taps by up to 0.1 ns against their global routes, so the
+ECO, timed on the routed layout, takes the delay cells out of a tap whose
+latest sink arrives more than 0.45 ns after the earliest sink of the clock,
+where its earliest sink stays at or after that one. In the first layout of
+release 1.1 this was tap 20, slowed by 0.16 ns at the tree stage and the
+latest tap after routing.
 Root, trunk, spine and ribs are routed at twice the minimum width and spacing
 by a non-default rule. The router chooses their layers.
 

@@ -108,6 +108,105 @@ proc cell_state {inst} {
 }
 
 # ------------------------------------------------------------------------------
+# Tap trim
+# ------------------------------------------------------------------------------
+
+# The taps were balanced on global routes, and on the routed layout of the first release 1.1 run the tap that
+# a delay cell had slowed most came out the latest, 0.48 ns after the earliest sink. A tap whose latest sink
+# arrives more than the aim after the clock's earliest sink loses its delay cells, as long as its earliest
+# sink then stays at or after the clock's earliest.
+set skew_aim 0.45
+
+proc sink_arrivals {net} {
+    set arrivals {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+            lappend arrivals {*}[sink_arrivals [[$inst findITerm X] getNet]]
+        } elseif {$master eq "sg13g2_slgcp_1"} {
+            lappend arrivals {*}[sink_arrivals [[$inst findITerm GCLK] getNet]]
+        } elseif {![string match spare_* [$inst getName]]} {
+            lappend arrivals [get_property [sta_pin $iterm] arrival_max_rise]
+        }
+    }
+    return $arrivals
+}
+
+wire_parasitics 5_eco_tap
+set taps {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(clk_tap_\d+_buffer|clk_fifo_\d+_driver)$} [$inst getName]]} {
+        set arrivals [lsort -real [sink_arrivals [[$inst findITerm X] getNet]]]
+        dict set taps [$inst getName] [list [lindex $arrivals 0] [lindex $arrivals end]]
+    }
+}
+set earliest [tcl::mathfunc::min {*}[lmap range [dict values $taps] { lindex $range 0 }]]
+set trimmed {}
+set trimmed_taps {}
+dict for {name range} $taps {
+    lassign $range first last
+    if {$last - $earliest <= $skew_aim} continue
+    set tap [$block findInst $name]
+    set delays {}
+    set delay 0.0
+    set input [[$tap findITerm A] getNet]
+    while {1} {
+        set driver ""
+        foreach iterm [$input getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match ${name}_delay* [$driver getName]]} break
+        set delay [expr {$delay + [get_property [sta_pin [$driver findITerm X]] arrival_max_rise]
+                                - [get_property [sta_pin [$driver findITerm A]] arrival_max_rise]}]
+        lappend delays $driver
+        set input [[$driver findITerm A] getNet]
+    }
+    if {![llength $delays] || $first - $delay < $earliest} continue
+    puts [format "Tap trim: %s arrives %.3f to %.3f ns, %d delay cells of %.3f ns taken out" \
+              $name $first $last [llength $delays] $delay]
+    lappend trimmed_taps $name
+    lappend trimmed {*}[lmap inst $delays { $inst getName }]
+}
+# The repair's buffer removal keeps clock buffers, so the tap's input is joined to the delay cell's input by
+# hand.
+if {[llength $trimmed]} {
+    remove_fillers
+    global_route -start_incremental
+    foreach name $trimmed {
+        set cell    [$block findInst $name]
+        set input   [[$cell findITerm A] getNet]
+        set output  [[$cell findITerm X] getNet]
+        set loads {}
+        foreach iterm [$output getITerms] {
+            if {![$iterm isOutputSignal]} { lappend loads $iterm }
+        }
+        foreach iterm $loads {
+            set load [$iterm getInst]
+            set kept [$load isDoNotTouch]
+            $load setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $input
+            $load setDoNotTouch $kept
+        }
+        $cell setDoNotTouch 0
+        $output setDoNotTouch 0
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $output
+    }
+    foreach name $trimmed_taps {
+        set net [[[$block findInst $name] findITerm A] getNet]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $results_dir/reports/5_eco_drc.rpt \
+        -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+}
+
+# ------------------------------------------------------------------------------
 # Rounds
 # ------------------------------------------------------------------------------
 

@@ -146,11 +146,17 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {![llength $unclocked]}] macro_clocks "[llength $unclocked] macro clock pins without a clock [lrange $unclocked 0 3]"
 
+# Spare flip-flops have their clock pin tied low, and are counted apart.
 set arrivals {}
 set odd {}
 set seen {}
+set spares 0
 foreach pin $sinks {
     set name [string map {\\ ""} [get_full_name $pin]]
+    if {[string match spare_* $name] && ![llength [get_property $pin clocks]]} {
+        incr spares
+        continue
+    }
     if {[dict exists $seen $name]} continue
     dict set seen $name $pin
     set clock   [get_full_name [lindex [get_property $pin clocks] 0]]
@@ -166,7 +172,7 @@ foreach pin $sinks {
         if {$match eq "u_macro"} { dict set macro_seen fifo$port 1 }
     }
 }
-verdict [expr {![llength $odd]}] sinks "[dict size $seen] sinks, [llength $odd] without an arrival of clk or clk_axil [lrange $odd 0 3]"
+verdict [expr {![llength $odd]}] sinks "[dict size $seen] sinks, [llength $odd] without an arrival of clk or clk_axil [lrange $odd 0 3]; $spares spare flip-flops left out"
 
 set groups {}
 for {set port 0} {$port < $fifo_groups} {incr port} { lappend groups fifo$port }

@@ -452,16 +452,21 @@ def check_clocks(graph, chains):
 
 
 def check_enables(graph, netlist, flops):
-    """Scan flops shift on scan_en, and clock gates must pass the clock all through the shift."""
+    """Scan flops shift on scan_en, clock gates must pass the clock all through the shift, and spare flops
+    have SCE tied low."""
     flop_set = set(flops)
     errors = []
     wrong_flops = []
     wrong_gates = []
+    wrong_spares = []
     for instance, (cell, pins) in netlist.cells.items():
         if "SCE" not in pins:
             continue
         source = graph.backward(graph.pin_net.get((instance, "SCE"), ""))
-        if instance in flop_set:
+        if instance.startswith("spare_"):
+            if source[1] != "L_LO":
+                wrong_spares.append(f"{instance} ({source[0]}/{source[1]})")
+        elif instance in flop_set:
             if source != ("port", "scan_en", False):
                 wrong_flops.append(instance)
         elif source not in (("port", "scan_en", False), ("port", "test_mode", False)):
@@ -472,6 +477,8 @@ def check_enables(graph, netlist, flops):
     if wrong_gates:
         errors.append(f"{len(wrong_gates)} clock gates take SCE from neither scan_en nor test_mode: "
                       + ", ".join(wrong_gates[:6]))
+    if wrong_spares:
+        errors.append(f"{len(wrong_spares)} spare flops have SCE not tied low: " + ", ".join(wrong_spares[:6]))
     return errors
 
 
