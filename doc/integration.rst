@@ -102,7 +102,7 @@ edges of ``clk`` at the block's pins. The block times the paths between the
 two clocks as synchronous, with one clk period from launch to capture, so
 the chip must keep the two pins' rising edges within the skew that its own
 tree allows for on these paths. The clk_axil tree inside the block is padded
-to arrive 0.15 ns ahead of the mean arrival of clk.
+to arrive 0.05 ns ahead of the mean arrival of clk.
 
 4.2 Insertion delay
 -------------------
@@ -115,26 +115,26 @@ constraints take from an sg13g2_buf_4 driving each clock pin. The last column
 gives the latest sink for an ideal edge at the pin, which is what the timing
 models' clock tree arcs give at zero input transition.
 
-.. table:: Table 3. Measured insertion delay in ns, release run 5
+.. table:: Table 3. Measured insertion delay in ns, release run 6
 
    ======  ========  =========  =====  ========  =====  ======  ==================
    Corner  Clock     Sinks      Count  Earliest  Mean   Latest  Latest, ideal edge
    ======  ========  =========  =====  ========  =====  ======  ==================
-   slow    clk       registers  14410  2.012     2.271  2.493   2.209
-   slow    clk       macros     48     2.124     2.290  2.443   2.159
-   slow    clk_axil  registers  119    1.938     1.998  2.030   2.002
-   typ     clk       registers  14410  1.249     1.401  1.542   1.382
-   typ     clk       macros     48     1.301     1.405  1.510   1.350
-   typ     clk_axil  registers  119    1.226     1.258  1.282   1.267
-   fast    clk       registers  14410  0.806     0.904  0.998   0.909
-   fast    clk       macros     48     0.834     0.904  0.979   0.890
-   fast    clk_axil  registers  119    0.828     0.848  0.865   0.857
+   slow    clk       registers  14426  2.005     2.247  2.445   2.170
+   slow    clk       macros     48     2.062     2.158  2.264   1.989
+   slow    clk_axil  registers  119    2.144     2.171  2.195   2.164
+   typ     clk       registers  14426  1.241     1.389  1.505   1.351
+   typ     clk       macros     48     1.265     1.327  1.390   1.236
+   typ     clk_axil  registers  119    1.353     1.368  1.385   1.368
+   fast    clk       registers  14426  0.807     0.900  0.978   0.893
+   fast    clk       macros     48     0.812     0.858  0.894   0.809
+   fast    clk_axil  registers  119    0.912     0.921  0.934   0.925
    ======  ========  =========  =====  ========  =====  ======  ==================
 
 The port budgets count from the mean arrival of each clock, so the MAC and
 DMA blocks balance their trees to the mean arrival of clk, and the chip's
 AXI4-Lite master should be balanced to the mean arrival of clk_axil. The latest
-sink at the slow corner reads 2.493 ns here against 2.434 ns in the project's
+sink at the slow corner reads 2.445 ns here against 2.402 ns in the project's
 clock check of the same layout on sign-off's extraction, whose capacitance on
 long wires is up to 6% lower. Both are below the limit of 3.0 ns.
 
@@ -147,25 +147,25 @@ is mostly wire. Table 4 gives each clock pin's load from the extracted
 layout and the transition that the constraints' driver (sg13g2_buf_4) gives
 into it, measured between 20% and 80% of the supply.
 
-.. table:: Table 4. Clock pin load and transition, release run 5
+.. table:: Table 4. Clock pin load and transition, release run 6
 
    ======  =========  =========  =========  =========
    Corner  Clock pin  Load (pF)  Rise (ns)  Fall (ns)
    ======  =========  =========  =========  =========
-   slow    clk        0.1438     0.240      0.198
-   slow    clk_axil   0.0049     0.035      0.030
-   typ     clk        0.1312     0.143      0.111
-   typ     clk_axil   0.0046     0.022      0.018
-   fast    clk        0.1188     0.084      0.069
-   fast    clk_axil   0.0043     0.014      0.012
+   slow    clk        0.1400     0.234      0.193
+   slow    clk_axil   0.0060     0.037      0.031
+   typ     clk        0.1278     0.139      0.109
+   typ     clk_axil   0.0058     0.023      0.019
+   fast    clk        0.1159     0.082      0.067
+   fast    clk_axil   0.0056     0.015      0.012
    ======  =========  =========  =========  =========
 
-The chip's clock driver must drive 0.144 pF on clk with a rising transition
-of at most 0.240 ns at the slow corner (0.143 ns typical, 0.084 ns fast),
+The chip's clock driver must drive 0.140 pF on clk with a rising transition
+of at most 0.234 ns at the slow corner (0.139 ns typical, 0.082 ns fast),
 because the block's insertion delay, skew and port timing were closed with
 that edge. A slower edge adds to the insertion delay of every clk sink
 alike, and the timing models account for it through their tables. clk_axil
-presents 4.9 fF at the slow corner.
+presents 6.0 fF at the slow corner.
 
 5 Timing models
 ===============
@@ -191,48 +191,50 @@ uncertainties, 5% cell derate and 20 fF output load. Setup and hold are the
 requirements at the pin after the clock edge at the clock pin. The output
 figures are the latest and earliest change at the pin after that edge.
 
-.. table:: Table 5. Model against layout in ns, release run 5
+.. table:: Table 5. Model against layout in ns, release run 6
 
    =========  ==============  ==========  ===========  ==========  ==========  =========  ===========  ==========
    Interface  Port            Figure      slow layout  slow model  typ layout  typ model  fast layout  fast model
    =========  ==============  ==========  ===========  ==========  ==========  =========  ===========  ==========
-   mac        rx0_tdata[0]    setup       -0.381       -0.381      -0.198      -0.198     -0.086       -0.086
-   mac        rx0_tdata[0]    hold        1.075        1.075       0.741       0.741      0.532        0.532
-   mac        rx3_tvalid      setup       -0.845       -0.845      -0.445      -0.445     -0.217       -0.217
-   mac        rx3_tvalid      hold        1.478        1.478       0.953       0.952      0.641        0.641
-   mac        rx7_tlast       setup       0.111        0.111       0.132       0.132      0.155        0.155
-   mac        rx7_tlast       hold        0.679        0.679       0.461       0.461      0.326        0.326
-   mac        rx5_tuser       setup       -0.531       -0.531      -0.242      -0.242     -0.059       -0.059
-   mac        rx5_tuser       hold        1.231        1.231       0.771       0.771      0.507        0.507
-   mac        rx0_tready      output max  2.893        2.895       1.778       1.778      1.146        1.147
-   mac        rx0_tready      output min  2.562        2.562       1.569       1.569      1.017        1.018
-   mac        rx7_tready      output max  4.452        4.456       2.701       2.703      1.718        1.720
-   mac        rx7_tready      output min  3.872        3.870       2.346       2.344      1.505        1.503
-   stream     pay_tready      setup       0.500        0.500       0.327       0.327      0.296        0.296
-   stream     pay_tready      hold        1.123        1.123       0.730       0.730      0.511        0.511
-   stream     desc_tready     setup       0.337        0.337       0.231       0.231      0.188        0.188
-   stream     desc_tready     hold        1.271        1.271       0.820       0.820      0.565        0.565
-   stream     pay_tdata[0]    output max  2.924        2.926       1.814       1.814      1.185        1.185
-   stream     pay_tdata[0]    output min  2.610        2.610       1.620       1.620      1.060        1.060
-   stream     pay_tvalid      output max  2.921        2.923       1.803       1.803      1.165        1.165
-   stream     pay_tvalid      output min  2.579        2.579       1.585       1.585      1.030        1.030
-   stream     desc_tdata[63]  output max  2.655        2.657       1.654       1.654      1.084        1.084
-   stream     desc_tdata[63]  output min  2.375        2.375       1.479       1.479      0.971        0.971
-   stream     desc_tlast      output max  2.605        2.606       1.626       1.626      1.068        1.068
-   stream     desc_tlast      output min  2.333        2.333       1.457       1.457      0.958        0.958
-   axil       axil_awaddr[2]  setup       -0.763       -0.763      -0.396      -0.396     -0.209       -0.209
-   axil       axil_awaddr[2]  hold        1.426        1.426       0.925       0.925      0.644        0.644
-   axil       axil_wdata[31]  setup       1.572        1.572       0.978       0.978      0.656        0.656
-   axil       axil_wdata[31]  hold        -0.515       -0.515      -0.213      -0.213     -0.089       -0.089
-   axil       axil_arvalid    setup       0.369        0.369       0.291       0.291      0.241        0.242
-   axil       axil_arvalid    hold        1.256        1.256       0.812       0.812      0.572        0.572
-   axil       axil_rdata[0]   output max  2.559        2.559       1.611       1.611      1.083        1.083
-   axil       axil_rdata[0]   output min  2.307        2.307       1.453       1.453      0.977        0.977
-   axil       axil_bvalid     output max  2.821        2.822       1.761       1.762      1.172        1.173
-   axil       axil_bvalid     output min  2.475        2.475       1.545       1.545      1.034        1.034
-   axil       axil_arready    output max  3.169        3.169       1.977       1.977      1.308        1.308
-   axil       axil_arready    output min  2.511        2.510       1.565       1.565      1.046        1.046
+   mac        rx0_tdata[0]    setup       -0.325       -0.325      -0.164      -0.164     -0.067       -0.067
+   mac        rx0_tdata[0]    hold        1.020        1.020       0.709       0.709      0.514        0.514
+   mac        rx3_tvalid      setup       -0.504       -0.504      -0.232      -0.232     -0.078       -0.078
+   mac        rx3_tvalid      hold        1.170        1.170       0.761       0.761      0.533        0.533
+   mac        rx7_tlast       setup       -0.508       -0.508      -0.259      -0.259     -0.097       -0.097
+   mac        rx7_tlast       hold        1.208        1.208       0.787       0.787      0.546        0.546
+   mac        rx5_tuser       setup       -0.008       -0.008      0.146       0.146      0.214        0.214
+   mac        rx5_tuser       hold        0.684        0.684       0.378       0.378      0.236        0.236
+   mac        rx0_tready      output max  3.330        3.332       2.050       2.050      1.322        1.322
+   mac        rx0_tready      output min  2.940        2.937       1.803       1.803      1.170        1.170
+   mac        rx7_tready      output max  4.908        4.912       2.962       2.964      1.872        1.874
+   mac        rx7_tready      output min  4.326        4.325       2.603       2.603      1.660        1.660
+   stream     pay_tready      setup       0.497        0.497       0.385       0.385      0.314        0.314
+   stream     pay_tready      hold        1.149        1.149       0.746       0.746      0.527        0.527
+   stream     desc_tready     setup       0.377        0.377       0.257       0.257      0.199        0.199
+   stream     desc_tready     hold        1.264        1.264       0.814       0.814      0.568        0.568
+   stream     pay_tdata[0]    output max  3.050        3.052       1.888       1.888      1.223        1.223
+   stream     pay_tdata[0]    output min  2.717        2.717       1.678       1.678      1.092        1.092
+   stream     pay_tvalid      output max  2.791        2.793       1.724       1.725      1.124        1.124
+   stream     pay_tvalid      output min  2.478        2.478       1.528       1.528      1.001        1.001
+   stream     desc_tdata[63]  output max  2.545        2.547       1.592       1.592      1.051        1.051
+   stream     desc_tdata[63]  output min  2.287        2.288       1.429       1.429      0.945        0.945
+   stream     desc_tlast      output max  2.595        2.597       1.620       1.620      1.067        1.067
+   stream     desc_tlast      output min  2.327        2.327       1.452       1.452      0.958        0.958
+   axil       axil_awaddr[2]  setup       -0.930       -0.930      -0.502      -0.502     -0.276       -0.276
+   axil       axil_awaddr[2]  hold        1.604        1.604       1.037       1.037      0.715        0.715
+   axil       axil_wdata[31]  setup       -0.674       -0.674      -0.356      -0.356     -0.181       -0.181
+   axil       axil_wdata[31]  hold        1.358        1.358       0.893       0.893      0.622        0.622
+   axil       axil_arvalid    setup       0.001        0.002       0.054       0.056      0.073        0.074
+   axil       axil_arvalid    hold        1.461        1.461       0.942       0.942      0.665        0.665
+   axil       axil_rdata[0]   output max  2.688        2.688       1.689       1.690      1.134        1.134
+   axil       axil_rdata[0]   output min  2.422        2.422       1.523       1.523      1.023        1.023
+   axil       axil_bvalid     output max  2.960        2.960       1.853       1.854      1.234        1.235
+   axil       axil_bvalid     output min  2.598        2.598       1.629       1.629      1.090        1.090
+   axil       axil_arready    output max  3.312        3.313       2.072       2.072      1.374        1.374
+   axil       axil_arready    output min  2.691        2.691       1.679       1.679      1.119        1.119
    =========  ==============  ==========  ===========  ==========  ==========  =========  ===========  ==========
+
+PASS largest difference 0.004 ns, tolerance 0.010 ns
 
 The largest difference is 4 ps, at the slow corner. The check in
 ``make views`` fails when a difference exceeds 10 ps.

@@ -657,7 +657,11 @@ Every reset pin is reached through exactly five buffers. The buffers and
 their nets are kept from repair, which would otherwise chain small buffers by
 timing alone, and the nets above level 2, which run for hundreds of microns,
 are routed at twice the width and spacing. The recovery and removal checks of
-the sign-off timing cover the tree at both corners.
+the sign-off timing cover the tree at both corners. On release run 6, timed
+on sign-off's extraction from u_core_reset.clocked_n, the worst recovery
+slack is +4.670 ns at the slow corner and +6.264 ns at the fast one, and the
+worst removal slack +1.669 ns and +0.708 ns, against +0.620 ns of recovery
+through 33 buffers in series at the tree stage of release 1.0.
 
 10 Modes
 ========

@@ -49,6 +49,13 @@ has run.
    18   cc84b93  ECO          0.279    0.000    0.065    n/a      0     1.495      flow extraction
    18   cc84b93  sign-off     0.373    0.000    0.071    n/a      n/a   1.495      crossings, electrical and slack only
    19   eec0fd7  sign-off     0.373    0.000    0.071    n/a      0     1.495      release run 5, SIGNOFF PASS
+   20   5b759b2  global route 0.264    0.000    0.100    7        0     n/a        release 1.1: gated RTL, turned
+                                                                                   tables, reset tree, spares
+   20   5b759b2  ECO          0.461    0.000    0.093    n/a      0     1.521      flow extraction
+   20   5b759b2  sign-off     0.456    0.000    0.086    n/a      0     1.521      all checks pass but the record;
+                                                                                   21.74 mW
+   20   2f1b395  sign-off     0.456    0.000    0.073    n/a      n/a   1.521      tap trim in the ECO; timing,
+                                                                                   electrical and routing only
    ==== ======== ============ ======== ======== ======== ======== ===== ========== =================================
 
 A commit marked + had local changes to the flow files. Slack, hold and
@@ -70,6 +77,7 @@ The run records are:
   runs 15 and 16
 - *Run 17: release run 4 and its trial run 16*
 - *Runs 18 and 19: release run 5 and its trial*
+- *Release 1.1: power recovery*, for runs 20 and 21
 
 From run 8 on, overflow is the count that the route stage's gate reads after
 repair, and sign-off rows give the sign-off deck's DRC count where the run
