@@ -83,6 +83,11 @@ padded nor cut. HDR_DEPTH is 1, the depth nearest the planned size among those
 at which the workload run loses no frame (section 7.3). Layout adds the clock
 and scan_en trees and the hold delay cells at the SRAM inputs (section 11).
 
+Release 1.1 synthesizes to 50,208 cells and 14,521 registers. The macro
+wrappers hold 16 read records more (section 15.3), and 333 clock gates stand
+where release 1.0 had 184 (section 15.2); the Count column gives release
+1.1's instances.
+
 3 Receive path and payload FIFO
 ===============================
 

@@ -164,25 +164,28 @@ checks passed with setup +0.456 ns and hold +0.073 ns; the clock check gave
 Power after the changes
 =======================
 
-Table 4 gives the power of run 20 at the workload by part, against release 1.0.
+Table 4 gives the power of release run 6 (run 21, the layout of run 20 with
+the tap trim) at the workload by part, against release 1.0.
 
 .. table:: Table 4. Power at the workload by part, typical corner
 
    ====================================== ================== ==================
-   Part                                   Release 1.0        Run 20
-                                          (run 19)
+   Part                                   Release 1.0        Release 1.1
+                                          (run 19)           (run 21)
    ====================================== ================== ==================
    free-running registers                 21.17 mW (4,248)   0.81 mW (172)
    gated registers                        3.93 mW (10,257)   6.56 mW (14,349)
    clock gates                            1.31 mW (605)      2.05 mW (923)
-   clock buffers and logic                17.37 mW           11.02 mW
+   clock buffers and logic                17.37 mW           11.01 mW
    macros                                 1.30 mW (16)       1.30 mW (16)
    spare flip-flops                       none               0.00 mW (87)
-   total                                  45.07 mW           21.74 mW
+   total                                  45.07 mW           21.73 mW
    clock network (sign-off figure)        16.01 mW           10.39 mW
    ====================================== ================== ==================
 
-.. table:: Table 5. Registers and their power by unit, run 20
+Run 20 read the same to within 0.01 mW in every part (21.74 mW in all).
+
+.. table:: Table 5. Registers and their power by unit, run 21
 
    ====================== ========= ======= ========== ======== ======== ========
    Unit                   Registers Gated   Free: load Gated:   Free     Gated
@@ -215,35 +218,143 @@ netlist by what they drive (Table 6).
 .. table:: Table 6. Buffers and delay cells of the final netlist by purpose
 
    ================================ ============ ============
-   Purpose                          Release 1.0  Run 20
+   Purpose                          Release 1.0  Release 1.1
+                                    (run 19)     (run 21)
    ================================ ============ ============
-   clock                            3,988        4,345
+   clock                            3,988        4,344
    reset                            1,847        1,534
    scan enable                      1,588        2,052
    ports                            368          365
-   hold                             1,363        1,446
+   hold                             1,363        1,465
    setup repair                     4,057        4,830
-   slew, load and fan-out repair    3,706        3,321
+   slew, load and fan-out repair    3,706        3,322
    macro pins (ECO)                 122          34
-   all buffers and delay cells      17,039       18,014
+   all buffers and delay cells      17,039       18,033
    tie cells                        3,172        3,260
    spare cells, all kinds           none         696
-   instances                        71,942       72,954
+   instances                        71,942       72,973
    ================================ ============ ============
 
-The reset tree holds 1,444 of the 1,534 reset buffers; the rest serve the
-BIST and AXI4-Lite resets. The 318 added gate cells bring 464 more scan-enable
-buffers and 357 more clock buffers. Most tie cells are tie-high cells on the reset pins of scan flip-flops
-whose register has no reset, and each spare cluster adds two tie-low cells.
+The reset tree holds 1,444 of the 1,534 reset buffers, and the rest serve the
+BIST and AXI4-Lite resets. The 318 added gate cells bring 464 more
+scan-enable buffers and 356 more clock buffers. Most tie cells are tie-high
+cells on the reset pins of scan flip-flops whose register has no reset, and
+each spare cluster adds two tie-low cells.
 
 Clock sinks
 ===========
 
-The earliest sinks of run 20 after the tap trim, at the slow corner on
-sign-off's extraction, are registers behind gate copies on east taps 12, 11
-and 6, whose branch and leaf wires are short (1.962 to 1.984 ns). The latest
-are port 2's FIFO read registers (2.401 ns), whose tap the tree stage slowed
+The earliest sinks of release run 6, at the slow corner on sign-off's
+extraction, are registers behind gate copies on east taps 12, 11 and 6,
+whose branch and leaf wires are short (1.962 to 1.984 ns). The latest are
+port 2's FIFO read registers (2.402 ns), whose tap the tree stage slowed
 with a delay cell and the smallest driver and upper buffer, and which routing
 left later than the tap aim. Both clocks spread 0.439 ns, against 0.512 ns in
 release 1.0, whose earliest sinks were clk_axil registers 0.23 ns short of the
 clk mean.
+The skew is 0.265 ns at the typical corner and 0.171 ns at the fast one, and
+0.179 ns within the worst FIFO group (port 2).
+
+Run 21: release run 6
+=====================
+
+Release run 6 was made from a clean clone of commit 2f1b395 into an empty
+build folder, with eight threads, by ``make signoff
+SIGNOFF_FLAGS=--record``. It took 73 minutes: 15 for the layout, with the
+same ECO rounds as run 20 and tap 20 trimmed, and the rest for the sign-off
+command (60 minutes, most of it in DRC) and the own checks. Its final DEF
+equals that of run 20 with the tap trim, built in the working folder. The
+sign-off command ended ``SIGNOFF PASS`` and every own check passed: scan
+shift (16 chains, 1,986 cycles), four-state reset, the memory BIST on the
+final netlist (10,254 and 10,259 cycles, a fail with a FIFO or a table
+fault), floorplan (53.9%), clock (latest sink 2.402 ns, skew 0.439, 0.265 and
+0.171 ns), trunk, supply EM (worst 0.423 of the derated limit, a Metal1 rail)
+and the IR report (0.092%). Table 7 gives the sign-off command's checks. The
+lock was not applicable in the clone, which has no locked copy beside it, and
+passed in the release check below.
+
+.. table:: Table 7. Sign-off of release run 6
+
+   ============ ======= ===================================================
+   Check        Result  Figure
+   ============ ======= ===================================================
+   design       pass    14 of 14
+   bench        pass    16 of 16
+   coverage     pass    lines 97.89%, branches 97.96%
+   mutants      pass    27 of 30 (90%), 16 of 20 (80%)
+   gatesim      pass    24 of 24
+   size         pass    50,192 cells after synthesis
+   equiv        pass    6 of 6
+   rtl          pass    6 of 6
+   structure    pass    7 of 7
+   crossings    pass    7 of 7
+   placement    pass    3 of 3
+   macros       pass    11 of 11
+   grid         pass    7 of 7
+   routing      pass    6 of 6; no open, short or rule fault
+   antenna      pass    1 of 1
+   power        pass    21.73 mW at the workload (typical corner)
+   ir           pass    0.071% (VDD), 0.092% (VSS) against 1.6%
+   drc          pass    3 of 3; no marker
+   lvs          pass    11 of 11
+   corners      pass    15 of 15
+   parasitics   pass    3 of 3
+   slack        pass    60 of 60; setup +0.456 ns (func, slow), hold
+                        +0.073 ns (func, fast)
+   clocks       pass    24 of 24
+   electrical   pass    28 of 28
+   sdc          pass    30 of 30
+   constrained  pass    26 of 26
+   exceptions   pass    3 of 3
+   goals        pass    6 of 6; power 21.73 mW against the goal of 36.0 mW
+   ============ ======= ===================================================
+
+::
+
+   figures: synth_cells=50192 cell_area_um2=1.521e+06 wire_length_um=7.8893e+06 power_mw=21.734
+            period_ns=8 setup_slack_ns=0.45629 hold_slack_ns=0.072788 timed_endpoints=1.2645e+05
+   SIGNOFF PASS gva: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The clone was then brought to commit ef5481b, which adds the recorded
+figures, the layout picture and the IR map, so no layout stage ran again.
+``signoff run --release`` there, from a clone beside the locked files and on
+the same build, took 35 minutes and passed every check, the lock and the
+record among them, with nothing open::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS gva: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Mutants
+=======
+
+Survivor 28 of release 1.0 (valid_rotated[23] stuck at 1 in start_filled) is
+proved equivalent by ``make mutant-proof-28``, which applies the mutation to
+a copy of the RTL, synthesizes it and proves it against the original in both
+directions in the functional mode: start_need never exceeds 16 words, so bit
+23 of start_mask is always 0. The proof took 37 s on the RTL of release 1.0
+and again on that of release 1.1, where the same mutant is survivor 30.
+Survivor 16 (the test enable of port 5's data gate inverted, so the gate is
+always open) is not proved: both directions ended undecided after 22 minutes,
+and two more tries with the resets named, 21 minutes each, ended the same.
+The registers behind that gate load ungated copies of the SRAM outputs, so
+equivalence rests on the packer never using a word of port 5 from a cycle in
+which nothing was read, which the tool did not find.
+
+Release 1.1's mutants check catches 27 of 30 and 16 of 20. Of its survivors,
+26, 90, 92, 100 and 108 only open a clock gate more often (an enable term
+stuck at 1 or inverted towards 1), so the registers load values they would
+hold anyway and no output changes. Survivor 10 inverts bit 0 of port 0's BIST
+pattern. With that bit inverted on all eight FIFO macros in the RTL, the
+resets run's BIST without a fault ended with mbist_fail high and failed, but
+the mutant itself, run by hand in sign-off's mutant build, passes the resets
+run; the cause was not found. None of these survivors is proved.
+
+Not run or not met
+==================
+
+Detailed routing starts with 7 tracks of overflow, not zero. The router's
+estimate finds up to 0.80 of the supply of possible coupled noise on the
+reset tree's root and on a few repair nets ahead of reset pins, and
+sign-off has no crosstalk check (DR-38). Power in BIST and with large frames
+was not measured. Soft blockages at the FIFO channel mouths were tried once
+and dropped.

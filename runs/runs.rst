@@ -56,6 +56,8 @@ has run.
                                                                                    21.74 mW
    20   2f1b395  sign-off     0.456    0.000    0.073    n/a      n/a   1.521      tap trim in the ECO; timing,
                                                                                    electrical and routing only
+   21   2f1b395  sign-off     0.456    0.000    0.073    n/a      0     1.521      release run 6, SIGNOFF PASS;
+                                                                                   --release passes at ef5481b
    ==== ======== ============ ======== ======== ======== ======== ===== ========== =================================
 
 A commit marked + had local changes to the flow files. Slack, hold and
