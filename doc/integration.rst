@@ -16,9 +16,9 @@ chip for its supply straps and its own routing. The block was closed at
 125 MHz against the slow corner (1.08 V, 125 C) and checked at the typical
 (1.20 V, 25 C) and fast (1.32 V, -40 C) corners.
 
-Every figure in these notes comes from release run 5 (run 19 of the table
+Every figure in these notes comes from release run 6 (run 21 of the table
 of layout runs), whose layout was built from a clean clone of commit
-eec0fd7. The timing figures were measured on its final
+2f1b395. The timing figures were measured on its final
 layout with the flow's extraction, whose wire capacitance is scaled by 1.12
 at the slow corner and by 0.88 at the fast corner.
 
@@ -302,7 +302,7 @@ released.
 ---------------
 
 Every flip-flop is a scan flip-flop on one of 16 chains, from scan_in[i] to
-scan_out[i]. Table 8 gives the chain lengths of release run 5. The chains are
+scan_out[i]. Table 8 gives the chain lengths of release run 6. The chains are
 stitched by placement, so their order changes with each layout, and the
 chip's test patterns must be generated from the final netlist.
 
@@ -311,13 +311,13 @@ chip's test patterns must be generated from the final netlist.
    ========= ======== ======== ================================================
    Chains    Clock    Length   Contents
    ========= ======== ======== ================================================
-   0 to 13   clk      960      clk flip-flops
-   14        clk      946      clk flip-flops
+   0 to 13   clk      961      clk flip-flops
+   14        clk      948      clk flip-flops
    15        clk_axil 119      the AXI4-Lite slave's flip-flops
    ========= ======== ======== ================================================
 
-Both clock pins are driven at 25 MHz in shift, so a full shift takes 960
-cycles, or 38.4 us. No shift path crosses between the two clocks. scan_out is
+Both clock pins are driven at 25 MHz in shift, so a full shift takes 961
+cycles, or 38.4 us. The 87 spare flip-flops join no chain. No shift path crosses between the two clocks. scan_out is
 0 in functional mode and shows the chain ends whenever test_mode is high.
 
 8.2 Memory BIST
@@ -334,14 +334,14 @@ the test, mbist_en is lowered and rst_n pulsed for at least 64 ns.
 
 ``make bist-netlist``, which ``make signoff`` runs, simulates the final
 routed netlist with the kit's cell and SRAM models. Table 8a gives its result
-on release run 5: without a fault the test ends after 10,254 cycles from
+on release run 6: without a fault the test ends after 10,254 cycles from
 mbist_en and 10,259 from the release of rst_n with mbist_fail low, and with
 one stuck-at cell in a FIFO macro (port 2, word 300, bit 5 stuck at 1) or in
 a table macro (u_ctx_ram_hi, word 200, bit 40 stuck at 0) it ends with
 mbist_fail high. The simulation has zero delay, so it shows function, not
 timing.
 
-.. table:: Table 8a. Memory BIST on the final netlist, release run 5
+.. table:: Table 8a. Memory BIST on the final netlist, release run 6
 
    ========== ============= ========= ============== ========= =======
    Fault      From mbist_en done/fail From rst_n     done/fail Result
@@ -396,25 +396,30 @@ apart at their centres, so each can be up to 25 um wide.
 --------------------------
 
 Table 10 gives the block's power at the peak workload of the requirements,
-from sign-off's power analysis of release run 5 at the typical corner,
+from sign-off's power analysis of release run 6 at the typical corner,
 grouped from its per-instance report. The clock network holds the tree's
 buffers and delay cells and the clock gates.
 
-.. table:: Table 10. Power at peak workload, typical corner, release run 5
+.. table:: Table 10. Power at peak workload, typical corner, release run 6
 
    ===================== ==========
    Part                  Power (mW)
    ===================== ==========
-   clock network         16.01
-   sequential cells      25.10
-   combinational cells   2.66
+   clock network         10.39
+   sequential cells      7.37
+   combinational cells   2.68
    macros                1.30
-   total                 45.07
+   total                 21.73
    ===================== ==========
 
-Of the total, 33.92 mW is internal, 11.13 mW switching and 0.02 mW leakage.
-The memory BIST accesses all 16 macros in every cycle, so the macros then
-draw an estimated 95 mW, about five times their share at the peak workload.
+Of the total, 14.54 mW is internal, 7.17 mW switching and 0.02 mW leakage,
+against 45.07 mW in release 1.0. Nearly every register is clock-gated on its
+event, so the power follows the traffic. The memory BIST accesses all 16
+macros in every cycle, so the macros then draw an estimated 95 mW, about
+five times their share at the peak workload, and the datapath's gated
+registers are clocked throughout the test because their enables are open
+while the datapath reset is held. Power in BIST and with large frames was
+not measured.
 
 10 IR drop and electromigration
 ===============================
@@ -422,21 +427,21 @@ draw an estimated 95 mW, about five times their share at the peak workload.
 The block's static drop is measured from its ten TopMetal1 taps, each held at
 the ideal supply. Its limit is 2% of the supply per rail at 1.25 times the
 peak power, or 1.6% at the peak workload. Table 11 gives the figures of
-release run 5, with each via array's cuts shared among the solver's
+release run 6, with each via array's cuts shared among the solver's
 connections in it. ``make signoff`` writes ``ir_drop.txt`` (drop of each
 rail by tap region), ``ir_map.png`` and ``supply_em.txt`` (the worst supply
 wires and vias of each layer at 1.25 times the peak current) under
 ``build/gva/reports``.
 
-.. table:: Table 11. Static IR drop and supply EM at the peak workload, release run 5
+.. table:: Table 11. Static IR drop and supply EM at the peak workload, release run 6
 
    ============================= ========== ===============
    Figure                        Value      Rail
    ============================= ========== ===============
-   static drop                   0.131%     VDD
-   static drop                   0.131%     VSS
-   worst EM ratio, wires         0.446      VDD (Metal1)
-   worst EM ratio, vias          0.090      VSS (TopVia1)
+   static drop                   0.071%     VDD
+   static drop                   0.092%     VSS
+   worst EM ratio, wires         0.423      VSS (Metal1)
+   worst EM ratio, vias          0.041      VSS (TopVia1)
    ============================= ========== ===============
 
 The drop inside the block is in series with the chip's own drop from its
