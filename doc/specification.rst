@@ -768,17 +768,33 @@ these as numbers and stops if a netlist outgrows them.
 
 The payload FIFOs form a column at the west edge, ports 0 to 7 from north to
 south, in four pairs. In each pair the upper macro is in R0 and the lower in
-MX, so both face a 330 um channel that holds the two ports' parsers, FIFO
-control and read registers. Pairs are 40 um apart (two halos), and the gap
-between pairs 1 and 2 is widened to 80 um for the clock trunk. The column is
-4 x (2 x 219.77 + 330) + 2 x 40 + 80 = 3,238 um tall, which leaves about 176
-um north and south. Every macro pin lies on the channel side, so each channel
-mouth carries the traffic of two ports east. With 250 um channels the mouths
-of the two middle pairs overflowed at global route by 675 tracks (run 8 of
-the run records), and with 330 um by 24 tracks (run 9).
+MX, so both face a 340.23 um channel that holds the two ports' parsers, FIFO
+control and read registers. Pairs are 40.23 um apart (two halos), and the gap
+between pairs 1 and 2 is widened to 80.23 um for the clock trunk and centred
+on the clk pin. The column is 4 x (2 x 219.77 + 340.23) + 2 x 40.23 + 80.23 =
+3,279.77 um tall, which leaves 151 um north and 160 um south. Every macro pin
+lies on the channel side, so each channel mouth carries the traffic of two
+ports east. With 250 um channels the mouths of the two middle pairs
+overflowed at global route by 675 tracks (run 8 of the run records), and
+with 330 um by 24 tracks (run 9).
 
-The table macros stand at the east edge in two groups of facing pairs with
-140 um channels: the match ways and the context halves at the north-east, and
+Every macro's lower edge lies midway between two Metal5 supply straps, which
+are 8 um wide and repeat every 20 um (section 14), so that both edges of
+every macro fall in the 12 um gaps between straps. The channels and gaps
+above are their least widths (330, 40 and 80 um) widened to whole strap steps
+with the macro's height. Where a macro edge lay under a strap, the gcells at
+the macro's corners had neither the Metal5 tracks nor the Metal3 tracks that
+the macro covers, and global routing overflowed there by a track or two. The
+tie cell of each tied macro pin stands beside its pin, outside the halo.
+Left to the placer, those of the outermost pins were drawn round the macro's
+corner, and their wires ran through it along the pin edge.
+
+The table macros stand one halo (20 um) off the east edge of the core, in two
+groups of facing pairs with 141.22 um channels, so that the wires from the
+east ends of the table channels pass the macros there. Flush with the edge,
+the read data of the context low half took the 10 um die margin past the
+macro that faces the middle and overflowed global routing at its corners. The
+groups hold the match ways and the context halves at the north-east, and
 the four bitmap banks at the south-east. The east half between the two groups
 is left to the engine's stages, the arbiter, the header queues and the
 packer, with ``gva_desc_out`` beside the east pins. A single column of tables

@@ -122,15 +122,18 @@ make_tracks TopMetal2
 # Macro columns
 # ------------------------------------------------------------------------------
 
-# Positions are rounded down onto the site and row grid of the core, so channels only grow.
+# Positions are rounded down, so channels only grow: across onto the site grid, and up the core onto the
+# middles of the gaps between Metal5 straps. A macro edge under a strap left the gcells at its corners with
+# neither Metal5 nor the Metal3 tracks that the macro covers, and global routing overflowed there. Every
+# macro's height leaves its other edge in a gap too.
 proc snap {value origin step} {
     expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}
 }
 
 proc place_ram {inst x y orient} {
-    global core_lx core_ly site_width row_height
+    global core_lx core_ly site_width m5_pitch
     set x [snap $x $core_lx $site_width]
-    set y [snap $y $core_ly $row_height]
+    set y [snap $y $core_ly [expr {$m5_pitch / 2}]]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
     return $y
@@ -141,19 +144,34 @@ set fifo_h    [expr {[[$fifo(0) getMaster] getHeight] / double($dbu)}]
 set table_w   [expr {[[$table(u_match_ram0) getMaster] getWidth] / double($dbu)}]
 set table_h   [expr {[[$table(u_match_ram0) getMaster] getHeight] / double($dbu)}]
 
-set central_column [expr {$core_ux - $core_lx - $fifo_w - $table_w - 2 * $macro_halo}]
+# The tables stand one halo off the east edge, so that wires from the east ends of their channels can pass
+# them there. Flush with the edge, those of the context pair took the die margin and overflowed global
+# routing at the corners of the macro that faces the middle.
+set table_east_gap $macro_halo
+set central_column [expr {$core_ux - $core_lx - $fifo_w - $table_w - 2 * $macro_halo - $table_east_gap}]
 if {$central_column < 120.0} {
     error [format "central column of %.1f um is too narrow for the FIFO read bus" $central_column]
 }
 
+# The clock pin sits midway between the two Metal5 straps nearest the die's centre line.
+set strap_step  [expr {$m5_pitch / 2}]
+set strap_first [expr {$core_ly + $m5_pitch / 4}]
+set clock_y     [expr {$strap_first + (floor(($die_h / 2 - $strap_first) / $strap_step) + 0.5) * $strap_step}]
+
 # Payload FIFOs at the west edge, ports 0 to 7 from north to south, in pairs that face a shared channel.
-# The gap between pairs 1 and 2 is wider, for the clock trunk from the west pin.
-set fifo_channel   330.0
-set fifo_pair_gap  [expr {2 * $macro_halo}]
-set clock_gap      80.0
+# The gap between pairs 1 and 2 is wider, for the clock trunk from the west pin, and centred on it. Each
+# spacing is widened to a whole number of strap steps with the macro's height, so every macro lands on
+# the strap grid without rounding.
+proc strap_spacing {least} {
+    global fifo_h strap_step
+    expr {$strap_step * ceil(($least + $fifo_h) / $strap_step - 1e-6) - $fifo_h}
+}
+set fifo_channel   [strap_spacing 330.0]
+set fifo_pair_gap  [strap_spacing [expr {2 * $macro_halo}]]
+set clock_gap      [strap_spacing 80.0]
 set fifo_pair_h    [expr {2 * $fifo_h + $fifo_channel}]
-set fifo_column_h  [expr {4 * $fifo_pair_h + 2 * $fifo_pair_gap + $clock_gap}]
-set fifo_top       [expr {($core_ly + $core_uy + $fifo_column_h) / 2}]
+set fifo_top       [expr {$clock_y + $strap_step * round($clock_gap / 2 / $strap_step) + 2 * $fifo_pair_h + $fifo_pair_gap}]
+puts [format "FIFO channels %.2f um, pair gaps %.2f um, clock gap %.2f um" $fifo_channel $fifo_pair_gap $clock_gap]
 
 set y $fifo_top
 for {set pair 0} {$pair < 4} {incr pair} {
@@ -210,7 +228,7 @@ set table_channel  140.0
 set table_pair_gap [expr {2 * $macro_halo}]
 set table_pair_h   [expr {2 * $table_h + $table_channel}]
 set table_group_h  [expr {2 * $table_pair_h + $table_pair_gap}]
-set table_x        [expr {$core_ux - $table_w}]
+set table_x        [expr {$core_ux - $table_w - $table_east_gap}]
 
 # The macro of each group next to the open middle turns its pins to the middle rather than to its channel.
 # Its wires then leave along the whole macro edge, instead of climbing the central column to the channel
@@ -312,9 +330,6 @@ set pin_edge_keepout 20.0
 # The clock enters at the middle of the west edge, in the gap between FIFO pairs 1 and 2. Its pin is on
 # Metal5, midway between the two supply straps nearest the centre line, and as wide as the trunk, so the
 # double-width trunk leaves it straight. From a Metal3 pin the router had jogged on Metal4 at minimum width.
-set strap_step  [expr {$m5_pitch / 2}]
-set strap_first [expr {$core_ly + $m5_pitch / 4}]
-set clock_y     [expr {$strap_first + (floor(($die_h / 2 - $strap_first) / $strap_step) + 0.5) * $strap_step}]
 place_pin -pin_name clk -layer Metal5 -location [list 0 $clock_y] -pin_size {0.72 0.40} -force_to_die_boundary
 place_pin -pin_name rst_n -layer $pin_layer_hor -location [list 0 [expr {$die_h / 2 - 10.0}]] -force_to_die_boundary
 

@@ -22,14 +22,54 @@ set place_density 0.60
 # The first pass places by wire length alone, since the scan data pins are still open. Both passes look at
 # routes and swell cells where they crowd: without that, global routing at this stage overflowed by 1,215
 # tracks around the central column and the FIFO channel mouths, and by 93 with it and the tables turned.
-global_placement -density $place_density -routability_driven
+# They aim at 90% of each gcell's capacity, which leaves room for the buffers of the tree and of repair.
+global_placement -density $place_density -routability_driven -routability_target_rc_metric 0.9
 
 source [file join $flow_dir scan_stitch.tcl]
 global_connect
 
 # With the chains stitched every endpoint is timed, so the second pass weights nets by slack.
-global_placement -incremental -timing_driven -routability_driven -density $place_density
+global_placement -incremental -timing_driven -routability_driven -density $place_density -routability_target_rc_metric 0.9
 save_stage 3_1_global_place
+
+# ------------------------------------------------------------------------------
+# Macro tie cells
+# ------------------------------------------------------------------------------
+
+# The placer drew the tie cells of a macro's outermost pins round the macro's corner, and their wires then
+# ran along the pin edge through the corner, where global routing overflowed. Each tie cell of a macro pin
+# is put beside its pin, outside the halo, and legalized there.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set moved_ties 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    set net "NULL"
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+    }
+    if {$net eq "NULL"} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} { lappend pins $iterm }
+    }
+    if {[llength $pins] != 1} continue
+    set macro [[lindex $pins 0] getInst]
+    set pin_box [[lindex $pins 0] getBBox]
+    set macro_box [$macro getBBox]
+    set width [[$inst getMaster] getWidth]
+    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2 - $width / 2, [$macro_box xMin]), [$macro_box xMax] - $width)}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set offset [expr {int(($macro_halo + $row_height) * $dbu)}]
+    if {$pin_y - [$macro_box yMin] < [$macro_box yMax] - $pin_y} {
+        set y [expr {[$macro_box yMin] - $offset}]
+    } else {
+        set y [expr {[$macro_box yMax] + $offset - int($row_height * $dbu)}]
+    }
+    $inst setLocation $x $y
+    incr moved_ties
+}
+puts "$moved_ties macro tie cells placed beside their pins"
 
 # ------------------------------------------------------------------------------
 # Core reset tree
@@ -55,8 +95,6 @@ buffer_ports -inputs -outputs
 # buffer_ports passes over ports under case analysis (the test inputs, and outputs such as scan_out and
 # mbist_done that the modes hold constant), so these get a buffer of their own beside the pin. The clock
 # pins are left to the tree.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 set port_index 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
