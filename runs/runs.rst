@@ -58,6 +58,16 @@ has run.
                                                                                    electrical and routing only
    21   2f1b395  sign-off     0.456    0.000    0.073    n/a      0     1.521      release run 6, SIGNOFF PASS;
                                                                                    --release passes at ef5481b
+   22   9480f13+ global route n/a      n/a      n/a      6        n/a   n/a        tie cells beside their pins
+   23   9480f13+ route        n/a      n/a      n/a      3        0     n/a        and tables off the east edge
+   24   9480f13+ route        0.400    0.000    0.100    3        0     n/a        tie cells, macro edges between
+                                                                                   Metal5 straps
+   25   9480f13+ route        0.401    0.000    0.100    2        0     n/a        and tables off the east edge
+   26   9480f13+ route        0.411    0.000    0.100    2        0     n/a        placement aimed at 90% of capacity
+   27   9480f13+ route        0.419    0.000    0.100    3        0     n/a        FIFO spacings on the strap grid
+   27   9480f13+ sign-off     0.471    0.000    0.050    n/a      n/a   1.507      timing and electrical only
+   28   86f4326  route        0.419    0.000    0.100    3        0     n/a        release run 7, clean clone
+   28   86f4326  sign-off     0.471    0.000    0.050    n/a      0     1.507      release run 7, SIGNOFF PASS
    ==== ======== ============ ======== ======== ======== ======== ===== ========== =================================
 
 A commit marked + had local changes to the flow files. Slack, hold and
@@ -80,6 +90,7 @@ The run records are:
 - *Run 17: release run 4 and its trial run 16*
 - *Runs 18 and 19: release run 5 and its trial*
 - *Release 1.1: power recovery*, for runs 20 and 21
+- *Release 1.1: overflow at macro corners*, for runs 22 to 28
 
 From run 8 on, overflow is the count that the route stage's gate reads after
 repair, and sign-off rows give the sign-off deck's DRC count where the run
