@@ -6,7 +6,7 @@
 # Words: the options read below, then the RTL files in elaboration order.
 set -euo pipefail
 
-libs=() clocks=() holds=() removed=()
+libs=() clocks=() holds=() removed=() parameters=()
 wall=600
 threads=4
 while [ $# -gt 0 ]; do
@@ -19,6 +19,7 @@ while [ $# -gt 0 ]; do
     --clock)   clocks+=("$2"); shift 2 ;;
     --hold)    holds+=("$2"); shift 2 ;;
     --remove)  removed+=("$2"); shift 2 ;;
+    --parameter) parameters+=("$2"); shift 2 ;;
     --wall)    wall=$2; shift 2 ;;
     --threads) threads=$2; shift 2 ;;
     --)        shift; break ;;
@@ -40,21 +41,26 @@ cd -P "$work"
 # Reference and netlist
 # ------------------------------------------------------------------------------
 
-lib_words=() remove_words=() port_words=()
+lib_words=() remove_words=() port_words=() parameter_words=()
 for lib in "${libs[@]}"; do lib_words+=(--lib "$lib"); done
+for parameter in "${parameters[@]}"; do parameter_words+=(-G "$parameter"); done
 for port in "${removed[@]}"; do
   remove_words+=(--remove-port "$port")
   port_words+=(--port "$port")
 done
 
-gatesyn ref --top "$top" "${lib_words[@]}" "${remove_words[@]}" --threads "$threads" \
+gatesyn ref --top "$top" "${parameter_words[@]}" "${lib_words[@]}" "${remove_words[@]}" --threads "$threads" \
     -o in/ref.v --findings in/ref.findings "${rtl[@]}" > ref.log 2>&1 || {
   tail -n 20 ref.log
   echo "equiv.sh: the reference could not be written, see $work/ref.log" >&2
   exit 4
 }
 
-python3 -B "$project/scripts/remove_ports.py" "$netlist" in/netlist.v --top "$top" "${port_words[@]}"
+if [ ${#removed[@]} -gt 0 ]; then
+  python3 -B "$project/scripts/remove_ports.py" "$netlist" in/netlist.v --top "$top" "${port_words[@]}"
+else
+  cp "$netlist" in/netlist.v
+fi
 cp -r "$stages" in/stages
 
 # An x of the reference (an out-of-range read, say) may take any value in the netlist.
@@ -94,6 +100,7 @@ for hold in "${holds[@]}"; do constants+="${constants:+, }${hold%%=*}: ${hold#*=
   echo "hints: ['in/stages']"
   echo "report_json: report.json"
   echo "log_file: equiv.log"
+  echo "trace_vcd: trace.vcd"
   echo "budget_wall_s: $wall"
   echo "threads: $threads"
 } > job.yaml

@@ -58,8 +58,19 @@ set_tie_cells -per_port -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 # Synthesis
 # ------------------------------------------------------------------------------
 
-read_rtl -top gva {*}$rtl_files
-read_sdc -read_dir /opt/signoff [file join [file dirname [info script]] .. constraints gva_func.sdc]
+# A design unit can stand as the top, as for the mutant proofs. Its ports are not those of the
+# constraints, so it is synthesized without them.
+set top        [expr {[info exists ::env(GVA_TOP)] ? $::env(GVA_TOP) : "gva"}]
+set parameters [expr {[info exists ::env(GVA_PARAMETERS)] ? $::env(GVA_PARAMETERS) : ""}]
+set parameter_words {}
+foreach parameter $parameters {
+  lappend parameter_words -parameter $parameter
+}
+
+read_rtl -top $top {*}$parameter_words {*}$rtl_files
+if {$top eq "gva"} {
+  read_sdc -read_dir /opt/signoff [file join [file dirname [info script]] .. constraints gva_func.sdc]
+}
 
 # Clock gates stay as instantiated, also those that a constant enable holds open.
 set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
