@@ -2,7 +2,7 @@
 # mutants.mk: equivalence proofs of surviving mutants
 # ==============================================================================
 
-MUTANTS     := 16 28
+MUTANTS     := 10 16 26 28 90 92 100 108
 MUTANT_OUT  ?= $(CI_OUT)/mutants
 MUTANT_WALL ?= 1800
 
@@ -11,15 +11,54 @@ MUTANT_WALL ?= 1800
 mutant-proofs: $(MUTANTS:%=mutant-proof-%)
 
 # ------------------------------------------------------------------------------
-# Mutated RTL and its netlist
+# Design units
 # ------------------------------------------------------------------------------
 
-$(MUTANT_OUT)/%/gva/1_synth.v: scripts/mutants/%.patch $(RTL_FILES) tools/synth.tcl $(CONSTRAINTS)
+# Where the whole design is left undecided, the mutant is also proved on the smallest unit that holds
+# it, with the unit's parameters. The unit's ports are its only path to the rest of gva, but a unit
+# proof drives them with every input sequence, also with those that the rest of gva never gives.
+MUTANT_UNIT_16        := gva_payload_fifo
+MUTANT_PARAMETERS_16  := PORT=5
+MUTANT_UNIT_26        := gva_payload_fifo
+MUTANT_PARAMETERS_26  := PORT=7
+MUTANT_UNIT_90        := gva_payload_fifo
+MUTANT_PARAMETERS_90  := PORT=5
+MUTANT_UNIT_108       := gva_packer
+MUTANT_PARAMETERS_108 :=
+
+MUTANT_UNITS := $(foreach mutant,$(MUTANTS),$(if $(MUTANT_UNIT_$(mutant)),$(mutant)))
+
+.PHONY: $(MUTANT_UNITS:%=mutant-unit-proof-%)
+
+# ------------------------------------------------------------------------------
+# Mutated RTL and netlists
+# ------------------------------------------------------------------------------
+
+.PRECIOUS: $(MUTANT_OUT)/%/rtl/patched
+
+$(MUTANT_OUT)/%/rtl/patched: scripts/mutants/%.patch $(RTL_FILES)
 	rm -rf $(MUTANT_OUT)/$*
-	mkdir -p $(MUTANT_OUT)/$*/gva
+	mkdir -p $(MUTANT_OUT)/$*
 	cp -r rtl $(MUTANT_OUT)/$*/rtl
 	patch -p1 -d $(MUTANT_OUT)/$* < $<
-	$(SYNTH) $(MUTANT_OUT)/$*/gva $(RTL_FILES:%=$(MUTANT_OUT)/$*/%) > $(MUTANT_OUT)/$*/gva/1_synth.log 2>&1
+	touch $@
+
+$(MUTANT_OUT)/%/gva/1_synth.v: $(MUTANT_OUT)/%/rtl/patched tools/synth.tcl $(CONSTRAINTS)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(SYNTH) $(@D) $(RTL_FILES:%=$(MUTANT_OUT)/$*/%) > $(@D)/1_synth.log 2>&1
+
+$(MUTANT_OUT)/%/unit/1_synth.v: $(MUTANT_OUT)/%/rtl/patched tools/synth.tcl
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	GVA_TOP=$(MUTANT_UNIT_$*) GVA_PARAMETERS='$(MUTANT_PARAMETERS_$*)' \
+	    $(SYNTH) $(@D) $(RTL_FILES:%=$(MUTANT_OUT)/$*/%) > $(@D)/1_synth.log 2>&1
+
+$(MUTANT_OUT)/%/unit-release/1_synth.v: $(RTL_FILES) tools/synth.tcl
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	GVA_TOP=$(MUTANT_UNIT_$*) GVA_PARAMETERS='$(MUTANT_PARAMETERS_$*)' \
+	    $(SYNTH) $(@D) $(RTL_FILES) > $(@D)/1_synth.log 2>&1
 
 # ------------------------------------------------------------------------------
 # Proofs
@@ -37,3 +76,40 @@ $(MUTANTS:%=mutant-proof-%): mutant-proof-%: $(MUTANT_OUT)/%/gva/1_synth.v $(RES
 	$(EQUIV) --work $(MUTANT_OUT)/$*/equiv-release --netlist $(RESULTS)/1_synth.v --stages $(RESULTS)/stages \
 	    $(EQUIV_FUNCTIONAL) $(RTL_FILES:%=$(MUTANT_OUT)/$*/%) || status=1; \
 	exit $$status
+
+# Units have a single clock and no scan outputs.
+EQUIV_UNIT = --top $(MUTANT_UNIT_$*) $(MUTANT_PARAMETERS_$*:%=--parameter %) $(EQUIV_LIBS:%=--lib %) \
+             --clock clk --hold scan_en=0 --wall $(MUTANT_WALL) --threads $(THREADS)
+
+$(MUTANT_UNITS:%=mutant-unit-proof-%): mutant-unit-proof-%: $(MUTANT_OUT)/%/unit/1_synth.v \
+                                                           $(MUTANT_OUT)/%/unit-release/1_synth.v
+	@status=0; \
+	$(EQUIV) --work $(MUTANT_OUT)/$*/unit-equiv-mutant --netlist $< --stages $(MUTANT_OUT)/$*/unit/stages \
+	    $(EQUIV_UNIT) $(RTL_FILES) || status=1; \
+	$(EQUIV) --work $(MUTANT_OUT)/$*/unit-equiv-release --netlist $(word 2,$^) \
+	    --stages $(MUTANT_OUT)/$*/unit-release/stages $(EQUIV_UNIT) $(RTL_FILES:%=$(MUTANT_OUT)/$*/%) || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Open-tool proofs
+# ------------------------------------------------------------------------------
+
+# These stand in where the equivalence checker ended undecided on gva and its unit proof found only
+# sequences that gva never gives. A payload FIFO's free pointer is assumed to move only with
+# free_valid, which the packer's own proof shows, so the FIFO proof also holds inside gva.
+MUTANT_OPEN           := 26 90
+MUTANT_ENVIRONMENT_26 := scripts/mutants/free_environment.sv
+MUTANT_ENVIRONMENT_90 := scripts/mutants/free_environment.sv
+
+.PHONY: mutant-open-proofs mutant-free-guarantee $(MUTANT_OPEN:%=mutant-open-proof-%)
+
+mutant-open-proofs: $(MUTANT_OPEN:%=mutant-open-proof-%)
+
+mutant-free-guarantee:
+	python3 -B scripts/mutant_miter.py --work $(MUTANT_OUT)/free-guarantee --top gva_packer \
+	    --guarantee scripts/mutants/free_guarantee.sv --released $(RTL_FILES)
+
+$(MUTANT_OPEN:%=mutant-open-proof-%): mutant-open-proof-%: $(MUTANT_OUT)/%/rtl/patched mutant-free-guarantee
+	python3 -B scripts/mutant_miter.py --work $(MUTANT_OUT)/$*/open --top $(MUTANT_UNIT_$*) \
+	    $(MUTANT_PARAMETERS_$*:%=--parameter %) $(MUTANT_ENVIRONMENT_$*:%=--environment %) --hold scan_en=0 \
+	    --released $(RTL_FILES) --mutated $(RTL_FILES:%=$(MUTANT_OUT)/$*/%)
