@@ -118,9 +118,11 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--parameter", action="append", default=[])
+    parser.add_argument("--gate-parameter", action="append", default=[], help="a parameter of the mutated side alone")
     parser.add_argument("--hold", action="append", default=[], help="an input held at a constant, as scan_en=0")
     parser.add_argument("--environment", help="SystemVerilog module 'environment' of assumptions")
     parser.add_argument("--guarantee", help="SystemVerilog module 'guarantee' checked on the released unit alone")
+    parser.add_argument("--wall", type=int, default=1800, help="seconds for the last search")
     parser.add_argument("--released", nargs="+", required=True)
     parser.add_argument("--mutated", nargs="+", default=[])
     args = parser.parse_args()
@@ -141,7 +143,7 @@ def main():
     if args.guarantee:
         inner, source, checker, checker_path, prefix = "gold", "gold.il", "guarantee", args.guarantee, ""
     else:
-        elaborate(work, "gate", args.top, args.parameter, mutated, kit)
+        elaborate(work, "gate", args.top, args.parameter + args.gate_parameter, mutated, kit)
         script = "read_rtlil gold.il\nread_rtlil gate.il\n"
         script += "miter -equiv -flatten -make_assert -make_outputs -ignore_gold_x gold gate miter\n"
         script += "write_rtlil miter.il\n"
@@ -159,20 +161,41 @@ def main():
     # Proof
     # ------------------------------------------------------------------------------
 
-    read_checker = f"read -formal {pathlib.Path(checker_path).name}\n" if checker else ""
-    files = [str(work / source), str(work / "standin.sv")] + ([str(pathlib.Path(checker_path).resolve())] if checker else [])
-    (work / "proof.sby").write_text(
-        "[options]\nmode prove\nmulticlock on\n\n"
-        "[engines]\nabc pdr\n\n"
-        f"[script]\nread_rtlil {source}\nread -formal standin.sv\n{read_checker}prep -top standin\n"
-        # Every register powers up at zero in both versions, so that those without a reset agree.
-        "setundef -init -zero\n\n"
-        "[files]\n" + "\n".join(files) + "\n"
+    # The proof model steps on both clock edges. Signal correspondence first merges the registers that
+    # agree in both versions, which leaves the sequential proof a far smaller problem.
+    read_checker = f"read -formal {pathlib.Path(checker_path).resolve()}\n" if checker else ""
+    (work / "model.ys").write_text(
+        f"read_rtlil {source}\nread -formal standin.sv\n{read_checker}prep -top standin\n"
+        "setundef -init -zero\n"
+        "clk2fflogic\nflatten\nsetundef -undriven -anyseq\nopt -fast\ntechmap\nopt -fast\n"
+        "dffunmap\naigmap\nopt_clean\n"
+        "write_aiger -zinit -map model.aim model.aig\n"
     )
-    status = run(["sby", "-f", "proof.sby"], work / "proof.log", work)
-    summary = [line for line in (work / "proof.log").read_text().splitlines() if "summary" in line or "DONE" in line]
-    print("\n".join(summary[-6:]))
-    return status
+    if run(["yosys", "-q", "-s", "model.ys"], work / "model.log", work) != 0:
+        sys.exit(f"mutant_miter: the proof model could not be written, see {work}/model.log")
+
+    reduce = "read_aiger model.aig; fold; orpos; strash; print_stats; scorr; print_stats; write_aiger reduced.aig"
+    run(["yosys-abc", "-c", reduce], work / "reduce.log", work)
+    sizes = re.findall(r"lat\s*=\s*(\d+)", (work / "reduce.log").read_text())
+    if len(sizes) < 2:
+        sys.exit(f"mutant_miter: the proof model could not be reduced, see {work}/reduce.log")
+
+    # A model left without registers is settled by a combinational check.
+    search = "iprove" if int(sizes[-1]) == 0 else f"pdr -T {args.wall}"
+    run(["yosys-abc", "-c", f"read_aiger reduced.aig; {search}"], work / "proof.log", work)
+    log = (work / "proof.log").read_text()
+    print(f"registers {sizes[0]}, after signal correspondence {sizes[-1]}")
+
+    failed = re.search(r"was asserted in frame (\d+)", log)
+    if failed or re.search(r"^SATISFIABLE", log, re.M):
+        frame = f" in frame {failed.group(1)}" if failed else ""
+        print(f"FAIL: {args.top} differs{frame} ({work}/proof.log)")
+        return 1
+    if "Property proved" in log or re.search(r"^UNSATISFIABLE", log, re.M):
+        print(f"PASS: {args.top} ({work}/proof.log)")
+        return 0
+    print(f"UNDECIDED: {args.top} ({work}/proof.log)")
+    return 2
 
 
 if __name__ == "__main__":

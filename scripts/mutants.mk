@@ -94,14 +94,14 @@ $(MUTANT_UNITS:%=mutant-unit-proof-%): mutant-unit-proof-%: $(MUTANT_OUT)/%/unit
 # Open-tool proofs
 # ------------------------------------------------------------------------------
 
-# These stand in where the equivalence checker ended undecided on gva and its unit proof found only
-# sequences that gva never gives. A payload FIFO's free pointer is assumed to move only with
-# free_valid, which the packer's own proof shows, so the FIFO proof also holds inside gva.
-MUTANT_OPEN           := 26 90
+# These stand in where the equivalence checker ended undecided, on gva and on the unit, or where its
+# unit proof found only sequences that gva never gives. A payload FIFO's free pointer is assumed to
+# move only with free_valid, which the packer's own proof shows, so the FIFO proof holds inside gva.
+MUTANT_OPEN           := 26 90 108
 MUTANT_ENVIRONMENT_26 := scripts/mutants/free_environment.sv
 MUTANT_ENVIRONMENT_90 := scripts/mutants/free_environment.sv
 
-.PHONY: mutant-open-proofs mutant-free-guarantee $(MUTANT_OPEN:%=mutant-open-proof-%)
+.PHONY: mutant-open-proofs mutant-free-guarantee mutant-open-proof-16 $(MUTANT_OPEN:%=mutant-open-proof-%)
 
 mutant-open-proofs: $(MUTANT_OPEN:%=mutant-open-proof-%)
 
@@ -109,7 +109,25 @@ mutant-free-guarantee:
 	python3 -B scripts/mutant_miter.py --work $(MUTANT_OUT)/free-guarantee --top gva_packer \
 	    --guarantee scripts/mutants/free_guarantee.sv --released $(RTL_FILES)
 
-$(MUTANT_OPEN:%=mutant-open-proof-%): mutant-open-proof-%: $(MUTANT_OUT)/%/rtl/patched mutant-free-guarantee
+$(MUTANT_OPEN:%=mutant-open-proof-%): mutant-open-proof-%: $(MUTANT_OUT)/%/rtl/patched
 	python3 -B scripts/mutant_miter.py --work $(MUTANT_OUT)/$*/open --top $(MUTANT_UNIT_$*) \
 	    $(MUTANT_PARAMETERS_$*:%=--parameter %) $(MUTANT_ENVIRONMENT_$*:%=--environment %) --hold scan_en=0 \
 	    --released $(RTL_FILES) --mutated $(RTL_FILES:%=$(MUTANT_OUT)/$*/%)
+
+mutant-open-proof-26 mutant-open-proof-90: mutant-free-guarantee
+
+# Mutant 16 changes port 5's read data only in cycles without a count, which the packer should not
+# read. The FIFO is proved with its read data masked in those cycles, and the packer is to give the
+# same outputs whether that port's data is masked or not. The packer half is not yet decided, so
+# this proof stays out of mutant-open-proofs.
+VIEW_FILES  = $(RTL_FILES) scripts/mutants/data_view.sv
+
+mutant-open-proof-16: $(MUTANT_OUT)/16/rtl/patched
+	@status=0; \
+	python3 -B scripts/mutant_miter.py --work $(MUTANT_OUT)/16/open --top gva_fifo_view --parameter PORT=5 \
+	    --hold scan_en=0 --released $(VIEW_FILES) \
+	    --mutated $(RTL_FILES:%=$(MUTANT_OUT)/16/%) scripts/mutants/data_view.sv || status=1; \
+	python3 -B scripts/mutant_miter.py --work $(MUTANT_OUT)/16/mask-guarantee --top gva_packer_view \
+	    --parameter PORT=5 --gate-parameter MASK=0 --hold scan_en=0 --released $(VIEW_FILES) \
+	    --mutated $(VIEW_FILES) || status=1; \
+	exit $$status
