@@ -8,7 +8,6 @@ include scripts/checks.mk
 include model/model.mk
 include tb/bench.mk
 include scripts/ci.mk
-include scripts/mutants.mk
 include scripts/signoff_checks.mk
 include scripts/bist_netlist.mk
 
@@ -28,6 +27,9 @@ PYTHON_EXE  ?= python3
 IMAGE       := runs/layout.png
 
 export PYTHON_EXE
+
+# The mutant proofs name the RTL files among their prerequisites, so they are read once these are set.
+include scripts/mutants.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route eco finish views image check-floorplan signoff clean FORCE
