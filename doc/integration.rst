@@ -16,9 +16,9 @@ chip for its supply straps and its own routing. The block was closed at
 125 MHz against the slow corner (1.08 V, 125 C) and checked at the typical
 (1.20 V, 25 C) and fast (1.32 V, -40 C) corners.
 
-Every figure in these notes comes from release run 6 (run 21 of the table
+Every figure in these notes comes from release run 7 (run 28 of the table
 of layout runs), whose layout was built from a clean clone of commit
-2f1b395. The timing figures were measured on its final
+86f4326. The timing figures were measured on its final
 layout with the flow's extraction, whose wire capacitance is scaled by 1.12
 at the slow corner and by 0.88 at the fast corner.
 
@@ -64,7 +64,7 @@ closed. The files leave out the driving cells for the same reason as the
 models.
 
 The netlist for simulation has no fill cells (sg13g2_fill_1, _2, _4 and _8)
-and no antenna diodes (68 sg13g2_antennanp). The layout has no tap or decap
+and no antenna diodes (15 sg13g2_antennanp). The layout has no tap or decap
 cells.
 
 3 Placement and pins
@@ -115,57 +115,57 @@ constraints take from an sg13g2_buf_4 driving each clock pin. The last column
 gives the latest sink for an ideal edge at the pin, which is what the timing
 models' clock tree arcs give at zero input transition.
 
-.. table:: Table 3. Measured insertion delay in ns, release run 6
+.. table:: Table 3. Measured insertion delay in ns, release run 7
 
    ======  ========  =========  =====  ========  =====  ======  ==================
    Corner  Clock     Sinks      Count  Earliest  Mean   Latest  Latest, ideal edge
    ======  ========  =========  =====  ========  =====  ======  ==================
-   slow    clk       registers  14426  2.005     2.247  2.445   2.170
-   slow    clk       macros     48     2.062     2.158  2.264   1.989
-   slow    clk_axil  registers  119    2.144     2.171  2.195   2.164
-   typ     clk       registers  14426  1.241     1.389  1.505   1.351
-   typ     clk       macros     48     1.265     1.327  1.390   1.236
-   typ     clk_axil  registers  119    1.353     1.368  1.385   1.368
-   fast    clk       registers  14426  0.807     0.900  0.978   0.893
-   fast    clk       macros     48     0.812     0.858  0.894   0.809
-   fast    clk_axil  registers  119    0.912     0.921  0.934   0.925
+   slow    clk       registers  14426  1.954     2.230  2.452   2.193
+   slow    clk       macros     48     2.036     2.166  2.281   2.023
+   slow    clk_axil  registers  119    1.979     2.106  2.154   2.122
+   typ     clk       registers  14426  1.220     1.380  1.522   1.381
+   typ     clk       macros     48     1.255     1.332  1.402   1.261
+   typ     clk_axil  registers  119    1.243     1.316  1.342   1.325
+   fast    clk       registers  14426  0.798     0.894  0.988   0.913
+   fast    clk       macros     48     0.815     0.859  0.901   0.826
+   fast    clk_axil  registers  119    0.832     0.882  0.902   0.892
    ======  ========  =========  =====  ========  =====  ======  ==================
 
 The port budgets count from the mean arrival of each clock, so the MAC and
 DMA blocks balance their trees to the mean arrival of clk, and the chip's
 AXI4-Lite master should be balanced to the mean arrival of clk_axil. The latest
-sink at the slow corner reads 2.445 ns here against 2.402 ns in the project's
+sink at the slow corner reads 2.452 ns here against 2.398 ns in the project's
 clock check of the same layout on sign-off's extraction, whose capacitance on
 long wires is up to 6% lower. Both are below the limit of 3.0 ns.
 
 4.3 Clock pin load and input transition
 ---------------------------------------
 
-The clk pin drives the clock trunk unbuffered across the 80 um gap between
-FIFO pairs 1 and 2 to a junction buffer in the central column, so its load
-is mostly wire. Table 4 gives each clock pin's load from the extracted
+The clk pin drives the clock trunk unbuffered across the 80.23 um gap
+between FIFO pairs 1 and 2 to a junction buffer in the central column, so
+its load is mostly wire. Table 4 gives each clock pin's load from the extracted
 layout and the transition that the constraints' driver (sg13g2_buf_4) gives
 into it, measured between 20% and 80% of the supply.
 
-.. table:: Table 4. Clock pin load and transition, release run 6
+.. table:: Table 4. Clock pin load and transition, release run 7
 
    ======  =========  =========  =========  =========
    Corner  Clock pin  Load (pF)  Rise (ns)  Fall (ns)
    ======  =========  =========  =========  =========
-   slow    clk        0.1400     0.234      0.193
-   slow    clk_axil   0.0060     0.037      0.031
-   typ     clk        0.1278     0.139      0.109
-   typ     clk_axil   0.0058     0.023      0.019
-   fast    clk        0.1159     0.082      0.067
-   fast    clk_axil   0.0056     0.015      0.012
+   slow    clk        0.1386     0.233      0.193
+   slow    clk_axil   0.0064     0.038      0.031
+   typ     clk        0.1266     0.138      0.108
+   typ     clk_axil   0.0061     0.023      0.019
+   fast    clk        0.1148     0.080      0.065
+   fast    clk_axil   0.0059     0.015      0.012
    ======  =========  =========  =========  =========
 
-The chip's clock driver must drive 0.140 pF on clk with a rising transition
-of at most 0.234 ns at the slow corner (0.139 ns typical, 0.082 ns fast),
+The chip's clock driver must drive 0.139 pF on clk with a rising transition
+of at most 0.233 ns at the slow corner (0.138 ns typical, 0.080 ns fast),
 because the block's insertion delay, skew and port timing were closed with
 that edge. A slower edge adds to the insertion delay of every clk sink
 alike, and the timing models account for it through their tables. clk_axil
-presents 6.0 fF at the slow corner.
+presents 6.4 fF at the slow corner.
 
 5 Timing models
 ===============
@@ -191,47 +191,47 @@ uncertainties, 5% cell derate and 20 fF output load. Setup and hold are the
 requirements at the pin after the clock edge at the clock pin. The output
 figures are the latest and earliest change at the pin after that edge.
 
-.. table:: Table 5. Model against layout in ns, release run 6
+.. table:: Table 5. Model against layout in ns, release run 7
 
    =========  ==============  ==========  ===========  ==========  ==========  =========  ===========  ==========
    Interface  Port            Figure      slow layout  slow model  typ layout  typ model  fast layout  fast model
    =========  ==============  ==========  ===========  ==========  ==========  =========  ===========  ==========
-   mac        rx0_tdata[0]    setup       -0.325       -0.325      -0.164      -0.164     -0.067       -0.067
-   mac        rx0_tdata[0]    hold        1.020        1.020       0.709       0.709      0.514        0.514
-   mac        rx3_tvalid      setup       -0.504       -0.504      -0.232      -0.232     -0.078       -0.078
-   mac        rx3_tvalid      hold        1.170        1.170       0.761       0.761      0.533        0.533
-   mac        rx7_tlast       setup       -0.508       -0.508      -0.259      -0.259     -0.097       -0.097
-   mac        rx7_tlast       hold        1.208        1.208       0.787       0.787      0.546        0.546
-   mac        rx5_tuser       setup       -0.008       -0.008      0.146       0.146      0.214        0.214
-   mac        rx5_tuser       hold        0.684        0.684       0.378       0.378      0.236        0.236
-   mac        rx0_tready      output max  3.330        3.332       2.050       2.050      1.322        1.322
-   mac        rx0_tready      output min  2.940        2.937       1.803       1.803      1.170        1.170
-   mac        rx7_tready      output max  4.908        4.912       2.962       2.964      1.872        1.874
-   mac        rx7_tready      output min  4.326        4.325       2.603       2.603      1.660        1.660
-   stream     pay_tready      setup       0.497        0.497       0.385       0.385      0.314        0.314
-   stream     pay_tready      hold        1.149        1.149       0.746       0.746      0.527        0.527
-   stream     desc_tready     setup       0.377        0.377       0.257       0.257      0.199        0.199
-   stream     desc_tready     hold        1.264        1.264       0.814       0.814      0.568        0.568
-   stream     pay_tdata[0]    output max  3.050        3.052       1.888       1.888      1.223        1.223
-   stream     pay_tdata[0]    output min  2.717        2.717       1.678       1.678      1.092        1.092
-   stream     pay_tvalid      output max  2.791        2.793       1.724       1.725      1.124        1.124
-   stream     pay_tvalid      output min  2.478        2.478       1.528       1.528      1.001        1.001
-   stream     desc_tdata[63]  output max  2.545        2.547       1.592       1.592      1.051        1.051
-   stream     desc_tdata[63]  output min  2.287        2.288       1.429       1.429      0.945        0.945
-   stream     desc_tlast      output max  2.595        2.597       1.620       1.620      1.067        1.067
-   stream     desc_tlast      output min  2.327        2.327       1.452       1.452      0.958        0.958
-   axil       axil_awaddr[2]  setup       -0.930       -0.930      -0.502      -0.502     -0.276       -0.276
-   axil       axil_awaddr[2]  hold        1.604        1.604       1.037       1.037      0.715        0.715
-   axil       axil_wdata[31]  setup       -0.674       -0.674      -0.356      -0.356     -0.181       -0.181
-   axil       axil_wdata[31]  hold        1.358        1.358       0.893       0.893      0.622        0.622
-   axil       axil_arvalid    setup       0.001        0.002       0.054       0.056      0.073        0.074
-   axil       axil_arvalid    hold        1.461        1.461       0.942       0.942      0.665        0.665
-   axil       axil_rdata[0]   output max  2.688        2.688       1.689       1.690      1.134        1.134
-   axil       axil_rdata[0]   output min  2.422        2.422       1.523       1.523      1.023        1.023
-   axil       axil_bvalid     output max  2.960        2.960       1.853       1.854      1.234        1.235
-   axil       axil_bvalid     output min  2.598        2.598       1.629       1.629      1.090        1.090
-   axil       axil_arready    output max  3.312        3.313       2.072       2.072      1.374        1.374
-   axil       axil_arready    output min  2.691        2.691       1.679       1.679      1.119        1.119
+   mac        rx0_tdata[0]    setup       -0.502       -0.502      -0.282      -0.282     -0.137       -0.137
+   mac        rx0_tdata[0]    hold        1.174        1.174       0.798       0.798      0.572        0.572
+   mac        rx3_tvalid      setup       -0.531       -0.531      -0.259      -0.259     -0.103       -0.103
+   mac        rx3_tvalid      hold        1.294        1.294       0.843       0.843      0.580        0.580
+   mac        rx7_tlast       setup       -0.457       -0.457      -0.218      -0.218     -0.068       -0.068
+   mac        rx7_tlast       hold        1.167        1.167       0.759       0.759      0.523        0.523
+   mac        rx5_tuser       setup       -0.550       -0.550      -0.280      -0.280     -0.118       -0.118
+   mac        rx5_tuser       hold        1.202        1.202       0.792       0.792      0.550        0.550
+   mac        rx0_tready      output max  3.902        3.906       2.378       2.379      1.515        1.515
+   mac        rx0_tready      output min  3.377        3.377       2.043       2.043      1.319        1.318
+   mac        rx7_tready      output max  4.098        4.102       2.529       2.529      1.635        1.635
+   mac        rx7_tready      output min  3.636        3.635       2.229       2.229      1.449        1.449
+   stream     pay_tready      setup       0.568        0.568       0.420       0.420      0.338        0.338
+   stream     pay_tready      hold        1.108        1.108       0.723       0.723      0.504        0.504
+   stream     desc_tready     setup       0.229        0.229       0.188       0.188      0.174        0.174
+   stream     desc_tready     hold        1.152        1.152       0.753       0.753      0.528        0.528
+   stream     pay_tdata[0]    output max  3.378        3.381       2.075       2.075      1.333        1.333
+   stream     pay_tdata[0]    output min  2.965        2.964       1.813       1.813      1.175        1.175
+   stream     pay_tvalid      output max  2.921        2.923       1.804       1.804      1.169        1.170
+   stream     pay_tvalid      output min  2.564        2.564       1.576       1.576      1.031        1.031
+   stream     desc_tdata[63]  output max  2.640        2.643       1.647       1.648      1.079        1.080
+   stream     desc_tdata[63]  output min  2.361        2.361       1.472       1.471      0.966        0.966
+   stream     desc_tlast      output max  2.579        2.580       1.614       1.614      1.059        1.059
+   stream     desc_tlast      output min  2.313        2.313       1.446       1.446      0.950        0.950
+   axil       axil_awaddr[2]  setup       -0.797       -0.797      -0.419      -0.419     -0.229       -0.229
+   axil       axil_awaddr[2]  hold        1.476        1.476       0.956       0.956      0.671        0.671
+   axil       axil_wdata[31]  setup       0.333        0.333       0.224       0.224      0.160        0.160
+   axil       axil_wdata[31]  hold        0.523        0.523       0.411       0.411      0.343        0.343
+   axil       axil_arvalid    setup       0.452        0.452       0.325       0.325      0.249        0.250
+   axil       axil_arvalid    hold        1.281        1.281       0.830       0.830      0.587        0.587
+   axil       axil_rdata[0]   output max  2.853        2.853       1.772       1.772      1.170        1.170
+   axil       axil_rdata[0]   output min  2.556        2.555       1.586       1.585      1.049        1.049
+   axil       axil_bvalid     output max  3.065        3.066       1.903       1.903      1.259        1.259
+   axil       axil_bvalid     output min  2.662        2.662       1.653       1.653      1.101        1.101
+   axil       axil_arready    output max  3.517        3.518       2.168       2.168      1.429        1.429
+   axil       axil_arready    output min  2.744        2.744       1.700       1.700      1.129        1.129
    =========  ==============  ==========  ===========  ==========  ==========  =========  ===========  ==========
 
 PASS largest difference 0.004 ns, tolerance 0.010 ns
@@ -302,7 +302,7 @@ released.
 ---------------
 
 Every flip-flop is a scan flip-flop on one of 16 chains, from scan_in[i] to
-scan_out[i]. Table 8 gives the chain lengths of release run 6. The chains are
+scan_out[i]. Table 8 gives the chain lengths of release run 7. The chains are
 stitched by placement, so their order changes with each layout, and the
 chip's test patterns must be generated from the final netlist.
 
@@ -317,7 +317,7 @@ chip's test patterns must be generated from the final netlist.
    ========= ======== ======== ================================================
 
 Both clock pins are driven at 25 MHz in shift, so a full shift takes 961
-cycles, or 38.4 us. The 87 spare flip-flops join no chain. No shift path crosses between the two clocks. scan_out is
+cycles, or 38.4 us. The 86 spare flip-flops join no chain. No shift path crosses between the two clocks. scan_out is
 0 in functional mode and shows the chain ends whenever test_mode is high.
 
 8.2 Memory BIST
@@ -334,14 +334,14 @@ the test, mbist_en is lowered and rst_n pulsed for at least 64 ns.
 
 ``make bist-netlist``, which ``make signoff`` runs, simulates the final
 routed netlist with the kit's cell and SRAM models. Table 8a gives its result
-on release run 6: without a fault the test ends after 10,254 cycles from
+on release run 7: without a fault the test ends after 10,254 cycles from
 mbist_en and 10,259 from the release of rst_n with mbist_fail low, and with
 one stuck-at cell in a FIFO macro (port 2, word 300, bit 5 stuck at 1) or in
 a table macro (u_ctx_ram_hi, word 200, bit 40 stuck at 0) it ends with
 mbist_fail high. The simulation has zero delay, so it shows function, not
 timing.
 
-.. table:: Table 8a. Memory BIST on the final netlist, release run 6
+.. table:: Table 8a. Memory BIST on the final netlist, release run 7
 
    ========== ============= ========= ============== ========= =======
    Fault      From mbist_en done/fail From rst_n     done/fail Result
@@ -396,23 +396,23 @@ apart at their centres, so each can be up to 25 um wide.
 --------------------------
 
 Table 10 gives the block's power at the peak workload of the requirements,
-from sign-off's power analysis of release run 6 at the typical corner,
+from sign-off's power analysis of release run 7 at the typical corner,
 grouped from its per-instance report. The clock network holds the tree's
 buffers and delay cells and the clock gates.
 
-.. table:: Table 10. Power at peak workload, typical corner, release run 6
+.. table:: Table 10. Power at peak workload, typical corner, release run 7
 
    ===================== ==========
    Part                  Power (mW)
    ===================== ==========
-   clock network         10.39
-   sequential cells      7.37
-   combinational cells   2.68
+   clock network         10.57
+   sequential cells      7.38
+   combinational cells   2.65
    macros                1.30
-   total                 21.73
+   total                 21.90
    ===================== ==========
 
-Of the total, 14.54 mW is internal, 7.17 mW switching and 0.02 mW leakage,
+Of the total, 14.67 mW is internal, 7.21 mW switching and 0.02 mW leakage,
 against 45.07 mW in release 1.0. Nearly every register is clock-gated on its
 event, so the power follows the traffic. The memory BIST accesses all 16
 macros in every cycle, so the macros then draw an estimated 95 mW, about
@@ -427,21 +427,21 @@ not measured.
 The block's static drop is measured from its ten TopMetal1 taps, each held at
 the ideal supply. Its limit is 2% of the supply per rail at 1.25 times the
 peak power, or 1.6% at the peak workload. Table 11 gives the figures of
-release run 6, with each via array's cuts shared among the solver's
+release run 7, with each via array's cuts shared among the solver's
 connections in it. ``make signoff`` writes ``ir_drop.txt`` (drop of each
 rail by tap region), ``ir_map.png`` and ``supply_em.txt`` (the worst supply
 wires and vias of each layer at 1.25 times the peak current) under
 ``build/gva/reports``.
 
-.. table:: Table 11. Static IR drop and supply EM at the peak workload, release run 6
+.. table:: Table 11. Static IR drop and supply EM at the peak workload, release run 7
 
    ============================= ========== ===============
    Figure                        Value      Rail
    ============================= ========== ===============
-   static drop                   0.071%     VDD
-   static drop                   0.092%     VSS
-   worst EM ratio, wires         0.423      VSS (Metal1)
-   worst EM ratio, vias          0.041      VSS (TopVia1)
+   static drop                   0.0755%    VDD
+   static drop                   0.0728%    VSS
+   worst EM ratio, wires         0.579      VDD (Metal1)
+   worst EM ratio, vias          0.043      VSS (TopVia1)
    ============================= ========== ===============
 
 The drop inside the block is in series with the chip's own drop from its
@@ -454,8 +454,8 @@ sum of both rails.
 11 Spare cells
 ==============
 
-The layout holds 87 clusters of spare cells for a metal-only change, 696
-cells or about 1% of the instances, on a 189 um grid over the standard-cell
+The layout holds 86 clusters of spare cells for a metal-only change, 688
+cells or about 1% of the instances, on a 172 um grid over the standard-cell
 area and at least 60 um from the macros and the clock gap. Each cluster has a
 scan flip-flop with reset (sg13g2_sdfrbpq_1), a NAND2, a NOR2, an inverter, a
 buffer, a MUX2 and two tie-low cells, since one tie cell would drive 14 inputs
