@@ -102,7 +102,9 @@ edges of ``clk`` at the block's pins. The block times the paths between the
 two clocks as synchronous, with one clk period from launch to capture, so
 the chip must keep the two pins' rising edges within the skew that its own
 tree allows for on these paths. The clk_axil tree inside the block is padded
-to arrive 0.05 ns ahead of the mean arrival of clk.
+to arrive 0.05 ns ahead of the mean arrival of clk at the tree stage. On
+the routed layout its mean arrives 0.124 ns ahead at the slow corner, 0.064
+ns at the typical and 0.012 ns at the fast corner (Table 3).
 
 4.2 Insertion delay
 -------------------

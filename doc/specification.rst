@@ -864,8 +864,8 @@ clock gate of its read registers (64 registers behind the gate) hang on a
 driver of their own, which is a tap of its rib, so the macro and its read
 registers are reached through the same four levels. The other sinks of a rib are halved at their median until each part
 needs at most 8 upper buffers, and a tap buffer (sg13g2_buf_8) is placed at
-the centre of each part. This gives 24 taps and 8 FIFO group drivers in
-release 1.1.
+the centre of each part. This gives 28 taps and 8 FIFO group drivers in
+release run 7 (24 taps in release run 6).
 
 Below every tap lie exactly four levels:
 
@@ -882,7 +882,7 @@ and no tap waits for a deeper tree. A clock gate drives only the branch buffer
 beside it, because the delay of the weak gate cell follows its load. A gate
 whose registers fall under more than one branch is copied, with the same
 enable and test enable, once for each further branch, so the 331 clock gates
-of clk stand as 921 cells in the layout of release 1.1.
+of clk stand as 956 cells in the layout of release run 7.
 
 The taps are balanced on the global routes, since the placement estimate
 takes lower-layer values for the trunk and reads a long rib far slower than
