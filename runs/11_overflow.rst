@@ -138,3 +138,12 @@ registers, on short leaves, those of the parsers on tap 4. The worst supply
 EM segment is a 0.26 um Metal1 supply wire beside the clock spine at (831,
 1,383) um, at 0.579 of the derated limit, where release run 6's worst (0.423)
 lay 25 um away.
+
+``signoff run --release`` on the same layout at commit 0df776b, from a clone
+beside the locked files, took 37 minutes and ended::
+
+   PASS  lock         3 of 3 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        6 of 6 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS gva: 30 passed; not applicable: frozen, rebuilt, levels, faults
