@@ -10,7 +10,10 @@ Release 1.0 signed off at 45.07 mW at the workload (typical corner). Release
 1.1 keeps its function, outline, taps and limits and aims at 36.0 mW or less,
 with the layout findings of release 1.0 fixed and spare cells added. Run 20 is
 the first layout of release 1.1, built at commit 5b759b2 in the working build
-folder.
+folder. Release run 7 later rebuilt the layout with the macros moved to cut
+the global-route overflow, and release 1.1 is that run's commit (run record
+*Release 1.1: overflow at macro corners*). The figures below are those of
+runs 20 and 21.
 
 Power of release 1.0
 ====================
