@@ -207,12 +207,246 @@ if {[llength $trimmed]} {
 }
 
 # ------------------------------------------------------------------------------
+# Skew trim
+# ------------------------------------------------------------------------------
+
+# The tree of release run 7 came out 0.497 ns wide here (0.485 ns at sign-off): late sinks on leaves with
+# long wires, early ones on short leaves behind clock gates. Each round takes, net by net from the taps down,
+# the loads whose whole subtree lies outside a window of the aim less 20 ps. Late buffers get the size that
+# brings the net's latest sink in most. Early loads get the cell in front of them that lifts them most
+# without passing the latest sink. A smaller buffer behind a clock gate is often the faster one, because the
+# weak gate then drives less, so every size is tried. A trial cell's net has no extracted wire yet, so the
+# next round's extraction judges what was kept.
+set skew_hand  0.02
+set trim_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set lift_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1}
+set trim_index 0
+
+proc clock_range {} {
+    set all [dict get [clock_sink_arrivals] all]
+    list [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]
+}
+
+proc arrival_range {arrivals} {
+    if {![llength $arrivals]} { return {} }
+    list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+}
+
+proc load_range {iterm} {
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        return [arrival_range [sink_arrivals [[$inst findITerm X] getNet]]]
+    } elseif {$master eq "sg13g2_slgcp_1"} {
+        return [arrival_range [sink_arrivals [[$inst findITerm GCLK] getNet]]]
+    }
+    arrival_range [list [get_property [sta_pin $iterm] arrival_max_rise]]
+}
+
+proc group_range {iterms} {
+    set first 1e9
+    set last -1e9
+    foreach iterm $iterms {
+        lassign [load_range $iterm] low high
+        set first [expr {min($first, $low)}]
+        set last  [expr {max($last, $high)}]
+    }
+    list $first $last
+}
+
+# Sign-off fails a register clock pin whose edge exceeds 150 ps at the typical corner, about 0.22 ns at the
+# slow one, so no change may leave more than 0.2 ns there.
+set sink_slew_most 0.2
+
+proc sink_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+            set worst [expr {max($worst, [sink_slew [[$inst findITerm X] getNet]])}]
+        } elseif {$master eq "sg13g2_slgcp_1"} {
+            set worst [expr {max($worst, [sink_slew [[$inst findITerm GCLK] getNet]])}]
+        } elseif {![string match spare_* [$inst getName]]} {
+            set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max_rise])}]
+        }
+    }
+    return $worst
+}
+
+proc worst_slew {insts} {
+    set worst 0.0
+    foreach inst $insts {
+        set worst [expr {max($worst, [get_property [sta_pin [$inst findITerm X]] slew_max_rise])}]
+    }
+    return $worst
+}
+
+# The FIFO read groups keep their own spread, checked after any change below their drivers.
+proc fifo_groups_within {} {
+    global group_spread
+    set arrivals [clock_sink_arrivals]
+    for {set port 0} {$port < 8} {incr port} {
+        lassign [arrival_range [dict get $arrivals fifo$port]] first last
+        if {$last - $first > $group_spread} { return 0 }
+    }
+    return 1
+}
+set group_spread 0.2
+
+proc tree_nets {net depth} {
+    set found [list [list $depth $net]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+            lappend found {*}[tree_nets [[$inst findITerm X] getNet] [expr {$depth + 1}]]
+        } elseif {$master eq "sg13g2_slgcp_1"} {
+            lappend found {*}[tree_nets [[$inst findITerm GCLK] getNet] [expr {$depth + 1}]]
+        }
+    }
+    return $found
+}
+
+# Tree cells are kept from repair, so the mark is lifted for each change.
+proc swap_cell {inst master} {
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setDoNotTouch $kept
+}
+
+# A trial cell is taken out by hand, so that the tree net keeps its name.
+proc take_out {inst} {
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        set kept [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $input
+        $load setDoNotTouch $kept
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+proc skew_trim {} {
+    global skew_aim skew_hand trim_sizes lift_cells trim_index dbu sink_slew_most
+    set block  [ord::get_db_block]
+    set target [expr {$skew_aim - $skew_hand}]
+
+    # Nets below the taps, the FIFO drivers and the clk_axil pin, the shallowest first.
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^(clk_tap_\d+_buffer|clk_fifo_\d+_driver)$} [$inst getName]]} {
+            foreach item [tree_nets [[$inst findITerm X] getNet] 0] {
+                lappend nets [list {*}$item [string match clk_fifo_* [$inst getName]]]
+            }
+        }
+    }
+    foreach item [tree_nets [[$block findBTerm clk_axil] getNet] 0] { lappend nets [list {*}$item 0] }
+    set nets [lsort -integer -index 0 $nets]
+
+    set resized  0
+    set inserted 0
+    set trimmed  {}
+    for {set pass 0} {$pass < 4} {incr pass} {
+        lassign [clock_range] earliest latest
+        puts [format "Skew trim pass %d: sinks %.3f to %.3f ns" $pass $earliest $latest]
+        if {$latest - $earliest <= $target} break
+        set changes 0
+        foreach item $nets {
+            lassign $item - net fifo
+            set early {}
+            set late {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set range [load_range $iterm]
+                if {![llength $range]} continue
+                set master [[[$iterm getInst] getMaster] getName]
+                if {[lindex $range 1] < $latest - $target && $master ne "sg13g2_slgcp_1"} { lappend early $iterm }
+                if {[lindex $range 0] > $earliest + $target && [string match sg13g2_buf_* $master]} { lappend late $iterm }
+            }
+
+            # Late loads
+            if {[llength $late]} {
+                set insts  [lmap iterm $late { $iterm getInst }]
+                set before [lmap inst $insts { [$inst getMaster] getName }]
+                lassign [arrival_range [sink_arrivals $net]] - best_last
+                set slew_most [expr {max($sink_slew_most, [sink_slew $net])}]
+                set best ""
+                foreach size $trim_sizes {
+                    foreach inst $insts { swap_cell $inst $size }
+                    lassign [arrival_range [sink_arrivals $net]] new_first new_last
+                    if {$new_first >= $earliest && $new_last < $best_last - 0.002 && [worst_slew $insts] <= 0.3
+                        && [sink_slew $net] <= $slew_most && (!$fifo || [fifo_groups_within])} {
+                        set best $size
+                        set best_last $new_last
+                    }
+                }
+                foreach inst $insts master $before { swap_cell $inst [expr {$best eq "" ? $master : $best}] }
+                if {$best ne ""} {
+                    incr changes
+                    incr resized [llength $insts]
+                }
+            }
+
+            # Early loads
+            if {[llength $early]} {
+                set terms [lmap iterm $early { list [$iterm getInst] [[$iterm getMTerm] getName] }]
+                set pins  [lmap iterm $early { sta_pin $iterm }]
+                set kept  [lmap iterm $early { [$iterm getInst] isDoNotTouch }]
+                foreach iterm $early { [$iterm getInst] setDoNotTouch 0 }
+                set boxes [lmap iterm $early { $iterm getBBox }]
+                set location [list [mean [lmap box $boxes { expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu} }]] \
+                                   [mean [lmap box $boxes { expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu} }]]]
+                lassign [group_range $early] best_first
+                set best ""
+                foreach cell $lift_cells {
+                    set trial [$block findInst [get_full_name [insert_buffer -buffer_cell $cell -load_pins $pins \
+                        -location $location -buffer_name clk_trim_buffer_$trim_index -net_name clk_trim_$trim_index]]]
+                    set group [lmap term $terms { [lindex $term 0] findITerm [lindex $term 1] }]
+                    lassign [group_range $group] new_first new_last
+                    lassign [arrival_range [sink_arrivals $net]] net_first
+                    if {$new_last <= $latest && $net_first >= $earliest && $new_first > $best_first + 0.002
+                        && [worst_slew [list $trial]] <= 0.3 && [sink_slew [[$trial findITerm X] getNet]] <= $sink_slew_most
+                        && (!$fifo || [fifo_groups_within])} {
+                        set best $cell
+                        set best_first $new_first
+                    }
+                    take_out $trial
+                }
+                if {$best ne ""} {
+                    set cell [insert_buffer -buffer_cell $best -load_pins $pins -location $location \
+                                  -buffer_name clk_trim_buffer_$trim_index -net_name clk_trim_$trim_index]
+                    lappend trimmed $cell
+                    incr trim_index
+                    incr changes
+                    incr inserted
+                }
+                foreach term $terms flag $kept { [lindex $term 0] setDoNotTouch $flag }
+            }
+        }
+        if {!$changes} break
+    }
+    if {[llength $trimmed]} { set_dont_touch $trimmed }
+    puts "Skew trim: $resized buffers resized, $inserted cells inserted"
+    expr {$resized + $inserted}
+}
+
+# ------------------------------------------------------------------------------
 # Rounds
 # ------------------------------------------------------------------------------
 
 # A round repairs only the figures that miss, legalizes the new and resized cells with all others locked,
 # and routes the touched nets again. The new wires can slow another pin, so up to three rounds run.
 set buffer_index 0
+set trim_left    1
 set stage 5_eco_before
 for {set round 0} {$round < 3} {incr round} {
     wire_parasitics $stage
@@ -223,13 +457,19 @@ for {set round 0} {$round < 3} {incr round} {
     set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
                                 + [sta::max_fanout_violation_count] + [near_limits]}]
     set slow_pins [slow_macro_pins]
-    puts [format "ECO round %d: setup %.3f ns, hold %.3f ns, %d limit misses, %d slow macro pins" \
-              $round $setup_worst $hold_worst $limit_misses [llength $slow_pins]]
-    if {$setup_worst >= $setup_floor && $hold_worst >= $hold_floor && $limit_misses == 0 && ![llength $slow_pins]} break
+    lassign [clock_range] earliest latest
+    set skew_wide [expr {$trim_left && $latest - $earliest > $skew_aim - $skew_hand}]
+    puts [format "ECO round %d: setup %.3f ns, hold %.3f ns, %d limit misses, %d slow macro pins, skew %.3f ns" \
+              $round $setup_worst $hold_worst $limit_misses [llength $slow_pins] [expr {$latest - $earliest}]]
+    if {$setup_worst >= $setup_floor && $hold_worst >= $hold_floor && $limit_misses == 0 && ![llength $slow_pins]
+        && !$skew_wide} break
 
     remove_fillers
     set before [cell_states]
     global_route -start_incremental
+
+    # The tree is trimmed first, so that repair sees the new clock arrivals.
+    if {$skew_wide} { set trim_left [expr {[skew_trim] > 0}] }
 
     # The buffer goes 25 um out from the macro's edge, past the halo, on the side of the pin.
     foreach iterm $slow_pins {
