@@ -878,7 +878,8 @@ Below every tap lie exactly four levels:
 4. a leaf buffer (sg13g2_buf_4) for up to 8 sinks within 150 um.
 
 Every clk sink is therefore reached through the same nine cells from the pin,
-and no tap waits for a deeper tree. A clock gate drives only the branch buffer
+apart from the cells that the ECO's skew trim below adds, and no tap waits
+for a deeper tree. A clock gate drives only the branch buffer
 beside it, because the delay of the weak gate cell follows its load. A gate
 whose registers fall under more than one branch is copied, with the same
 enable and test enable, once for each further branch, so the 331 clock gates
@@ -895,6 +896,21 @@ latest sink arrives more than 0.45 ns after the earliest sink of the clock,
 where its earliest sink stays at or after that one. In the first layout of
 release 1.1 this was tap 20, slowed by 0.16 ns at the tree stage and the
 latest tap after routing.
+
+The ECO then trims the tree to a window of 0.43 ns, the aim of 0.45 ns with
+20 ps in hand, timed on the extraction of each round. Net by net from the taps
+down, a load whose whole subtree arrives later than the earliest sink plus
+the window is a tree buffer, which gets the size from sg13g2_buf_1 to
+sg13g2_buf_16 that brings the net's latest sink in most. Loads whose subtrees
+all arrive earlier than the latest sink less the window get one cell in front
+of them (sg13g2_buf_1, sg13g2_buf_2 or sg13g2_dlygate4sd1_1), the one that
+lifts them most without passing the latest sink. A smaller buffer behind a
+clock gate is often the faster one, since the weak gate then drives a smaller
+load, so every size is tried. No change may leave an edge over 0.2 ns at a
+register's clock pin at the slow corner, nor widen a FIFO read group beyond
+0.2 ns. On the routed layout of release run 7 this resized 28 buffers and
+added 44 cells, and the skew at the slow corner went from 0.485 to 0.401 ns
+on sign-off's extraction.
 Root, trunk, spine and ribs are routed at twice the minimum width and spacing
 by a non-default rule. The router chooses their layers.
 
