@@ -662,10 +662,10 @@ Every reset pin is reached through exactly five buffers. The buffers and
 their nets are kept from repair, which would otherwise chain small buffers by
 timing alone, and the nets above level 2, which run for hundreds of microns,
 are routed at twice the width and spacing. The recovery and removal checks of
-the sign-off timing cover the tree at both corners. On release run 6, timed
+the sign-off timing cover the tree at both corners. On release run 8, timed
 on sign-off's extraction from u_core_reset.clocked_n, the worst recovery
-slack is +4.670 ns at the slow corner and +6.264 ns at the fast one, and the
-worst removal slack +1.669 ns and +0.708 ns, against +0.620 ns of recovery
+slack is +4.39 ns at the slow corner and +6.05 ns at the fast one, and the
+worst removal slack +1.48 ns and +0.64 ns, against +0.620 ns of recovery
 through 33 buffers in series at the tree stage of release 1.0.
 
 10 Modes
@@ -865,7 +865,7 @@ driver of their own, which is a tap of its rib, so the macro and its read
 registers are reached through the same four levels. The other sinks of a rib are halved at their median until each part
 needs at most 8 upper buffers, and a tap buffer (sg13g2_buf_8) is placed at
 the centre of each part. This gives 28 taps and 8 FIFO group drivers in
-release run 7 (24 taps in release run 6).
+release runs 7 and 8 (24 taps in release run 6).
 
 Below every tap lie exactly four levels:
 
@@ -883,7 +883,7 @@ for a deeper tree. A clock gate drives only the branch buffer
 beside it, because the delay of the weak gate cell follows its load. A gate
 whose registers fall under more than one branch is copied, with the same
 enable and test enable, once for each further branch, so the 331 clock gates
-of clk stand as 956 cells in the layout of release run 7.
+of clk stand as 956 cells in the layouts of release runs 7 and 8.
 
 The taps are balanced on the global routes, since the placement estimate
 takes lower-layer values for the trunk and reads a long rib far slower than
@@ -908,9 +908,9 @@ lifts them most without passing the latest sink. A smaller buffer behind a
 clock gate is often the faster one, since the weak gate then drives a smaller
 load, so every size is tried. No change may leave an edge over 0.2 ns at a
 register's clock pin at the slow corner, nor widen a FIFO read group beyond
-0.2 ns. On the routed layout of release run 7 this resized 28 buffers and
-added 44 cells, and the skew at the slow corner went from 0.485 to 0.401 ns
-on sign-off's extraction.
+0.2 ns. In release run 8 the trim resized 28 buffers and added 44 cells,
+and the skew at the slow corner is 0.401 ns on sign-off's extraction,
+against 0.485 ns in release run 7 without it.
 Root, trunk, spine and ribs are routed at twice the minimum width and spacing
 by a non-default rule. The router chooses their layers.
 
