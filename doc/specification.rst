@@ -911,6 +911,7 @@ register's clock pin at the slow corner, nor widen a FIFO read group beyond
 0.2 ns. In release run 8 the trim resized 28 buffers and added 44 cells,
 and the skew at the slow corner is 0.401 ns on sign-off's extraction,
 against 0.485 ns in release run 7 without it.
+
 Root, trunk, spine and ribs are routed at twice the minimum width and spacing
 by a non-default rule. The router chooses their layers.
 
