@@ -14,7 +14,9 @@ reviewed once more by a reviewer who had only the requirements and the changed
 sections, which gave DR-28 to DR-34. DR-35 was found by the sign-off crossings
 check on release run 4. The clocking, reset and floorplan changes of release
 1.1 (power recovery) were reviewed by a reviewer who had only the requirements
-and the changed specification, which gave DR-36 to DR-44. Table 1 gives each fault, its severity, the fix now
+and the changed specification, which gave DR-36 to DR-44. The ECO's skew
+trim of release run 8 was reviewed in the same way, which gave DR-45 to
+DR-49. Table 1 gives each fault, its severity, the fix now
 in the Bearberry-GVA design specification, and the test or run that covers
 it.
 
@@ -409,4 +411,54 @@ it.
        tables numbered 14.
      - minor
      - Fixed in the text.
+     - review of the text
+   * - DR-45
+     - The trim had no hold guard. Lifting a macro's clock pins or a group of
+       registers as far as the latest sink could break hold at the macro
+       inputs (0.85 ns address hold, repaired to 0.1 ns of margin) and in
+       scan shift and BIST.
+     - major
+     - Hold and setup repair follow the trim in the same round where the
+       round's figures missed their floors, and every round starts from a
+       fresh extraction with both checks (design specification, section 13).
+       Release run 8 needed 246 hold buffers in the ECO against 222 in
+       release run 7, and holds +0.050 ns at sign-off. Lifting only as far as
+       the window needs, as suggested, was not done.
+     - sign-off slack, release run 8
+   * - DR-46
+     - Arrivals judged once per round could let a subtree lifted on an upper
+       net be lifted again on its own net, past the latest sink and near the
+       insertion limit, and resizing had no floor.
+     - major
+     - Each trial is timed at once, and a change is kept only if every sink
+       below the net stays between the earliest and the latest sink of the
+       clocks (section 13). Release run 8's latest sink is 2.375 ns, before
+       the trim 2.398 ns.
+     - check-clock at every corner
+   * - DR-47
+     - The edge limit covered register clock pins only, not macro clock pins
+       or the tree's inner pins, while the FIFO macro's read budget assumes a
+       0.1 ns clock edge.
+     - minor
+     - The limit holds at every sink pin, macro clock pins included, and the
+       changed cell's own edge stays within 0.3 ns (section 13). On release
+       run 8 the macro clock edges are at most 0.096 ns (FIFO) and 0.104 ns
+       (tables) at the slow corner, as in release run 7.
+     - sign-off clocks and slack
+   * - DR-48
+     - The trim moves the mean arrivals, and the text did not say whether
+       clk_axil sinks count, nor that the timing models follow the trim.
+     - minor
+     - The sinks of both clocks count, and the views and integration figures
+       come from the ECO's final database. Table 12a gives the mean arrival
+       of each clock (clk_axil 0.032 ns ahead of clk at the slow corner).
+     - sign-off clocks (port registers near their mean), model comparison of
+       ``make views``
+   * - DR-49
+     - The rule could not be checked as written: sink set, corner,
+       extraction, stopping rule and FIFO group limit were not stated, the
+       aim was not derived, and figures after the trim were given at one
+       corner only.
+     - minor
+     - Defined in section 13, with Table 12a at all three corners.
      - review of the text

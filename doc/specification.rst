@@ -897,20 +897,51 @@ where its earliest sink stays at or after that one. In the first layout of
 release 1.1 this was tap 20, slowed by 0.16 ns at the tree stage and the
 latest tap after routing.
 
-The ECO then trims the tree to a window of 0.43 ns, the aim of 0.45 ns with
-20 ps in hand, timed on the extraction of each round. Net by net from the taps
-down, a load whose whole subtree arrives later than the earliest sink plus
-the window is a tree buffer, which gets the size from sg13g2_buf_1 to
-sg13g2_buf_16 that brings the net's latest sink in most. Loads whose subtrees
-all arrive earlier than the latest sink less the window get one cell in front
-of them (sg13g2_buf_1, sg13g2_buf_2 or sg13g2_dlygate4sd1_1), the one that
-lifts them most without passing the latest sink. A smaller buffer behind a
-clock gate is often the faster one, since the weak gate then drives a smaller
-load, so every size is tried. No change may leave an edge over 0.2 ns at a
-register's clock pin at the slow corner, nor widen a FIFO read group beyond
-0.2 ns. In release run 8 the trim resized 28 buffers and added 44 cells,
-and the skew at the slow corner is 0.401 ns on sign-off's extraction,
-against 0.485 ns in release run 7 without it.
+The ECO then trims the tree. Its sinks are the clock pins of every register
+and macro on clk or clk_axil, the spare flip-flops excluded, and their
+arrival is the latest rising arrival at the slow corner on the flow's
+extraction of the round. The window is 0.43 ns, the aim of 0.45 ns with 20
+ps in hand, and the aim keeps 0.15 ns of margin to the limit of 0.6 ns for
+the blocks that balance to this tree. Net by net from the taps down, the
+loads whose whole subtree arrives later than the earliest sink plus the
+window are tree buffers, which get the one size from sg13g2_buf_1 to
+sg13g2_buf_16 that brings the net's latest sink in most. The loads whose
+subtrees all arrive earlier than the latest sink less the window get one cell
+in front of them (sg13g2_buf_1, sg13g2_buf_2 or sg13g2_dlygate4sd1_1), the
+one that lifts them most without passing the latest sink. A smaller buffer
+behind a clock gate is often the faster one, since the weak gate then drives
+a smaller load, so every size is tried. Each trial is timed at once, so a
+net below a changed one sees the new arrivals. A change is kept only if
+every sink below the net stays between the earliest and the latest sink of
+the clocks, the edge at every sink pin below it, macro clock pins included,
+stays within 0.2 ns at the slow corner (sign-off's limit is 150 ps at the
+typical corner), the changed cell's own edge stays within 0.3 ns, and no
+FIFO read group spreads beyond 0.2 ns on the flow's extraction (0.25 ns at
+sign-off). A round trims while the skew exceeds the window and the previous
+trim changed something. Hold and setup repair follow the trim in the same
+round where the round's own figures missed their floors, and every round
+starts from a fresh extraction with both checks, so slack that a trim costs
+is mended in the next round. The ECO runs at most three rounds, and a trim
+in the last one would be judged by sign-off alone. The hand-off views and
+the integration figures are taken from the ECO's final database. Table 12a gives the tree of
+release run 8, in which the trim resized 28 buffers and added 44 cells.
+
+.. table:: Table 12a. Clock tree after the skew trim, release run 8, sign-off extraction
+
+   ================================== ============ ============ ============
+   Figure                             Slow         Typical      Fast
+   ================================== ============ ============ ============
+   skew, all sinks of both clocks     0.401 ns     0.256 ns     0.175 ns
+   worst FIFO read group              0.177 ns     0.111 ns     0.069 ns
+   latest sink                        2.375 ns     1.493 ns     0.989 ns
+   mean arrival, clk                  2.180 ns     1.364 ns     0.900 ns
+   mean arrival, clk_axil             2.148 ns     1.344 ns     0.901 ns
+   ================================== ============ ============ ============
+
+Release run 7, without the trim, had 0.485, 0.293 and 0.189 ns of skew. Hold
+repair after the trim put in 246 hold buffers, against 222 in release run 7,
+and the worst hold slack at sign-off is +0.050 ns over all modes and corners
+in both runs.
 
 Root, trunk, spine and ribs are routed at twice the minimum width and spacing
 by a non-default rule. The router chooses their layers.
