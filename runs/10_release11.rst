@@ -11,9 +11,10 @@ Release 1.0 signed off at 45.07 mW at the workload (typical corner). Release
 with the layout findings of release 1.0 fixed and spare cells added. Run 20 is
 the first layout of release 1.1, built at commit 5b759b2 in the working build
 folder. Release run 7 later rebuilt the layout with the macros moved to cut
-the global-route overflow, and release 1.1 is that run's commit (run record
-*Release 1.1: overflow at macro corners*). The figures below are those of
-runs 20 and 21.
+the global-route overflow (run record *Release 1.1: overflow at macro
+corners*). Release run 8 added the ECO's skew trim, and release 1.1 is that
+run's figure commit (run record *Release 1.1: skew trim and the last tracks
+of overflow*). The figures below are those of runs 20 and 21.
 
 Power of release 1.0
 ====================
