@@ -161,5 +161,8 @@ files, took 43 minutes and ended::
 Release 1.1 is therefore commit 9bbf757. What stays open: the 3 tracks of
 overflow above, and the trim lifts an early group as far as the latest sink
 allows rather than only into its window, which hold repair then mends (246
-hold buffers in the ECO against 222 in run 28). The trim's choices were read
-on run 29's layout and not checked on other layouts.
+hold buffers in the ECO against 222 in run 28). Run 32 ran the ECO alone on
+release run 8's routed layout with a trim that takes, for an early group,
+the least lift that reaches the window: the same 28 resized buffers and 44
+cells, 235 hold buffers instead of 246 and 0.401 ns of skew in the flow's
+timing. It was not signed off and is not in the flow.

@@ -73,6 +73,8 @@ has run.
    30   0ed7d9a+ global route n/a      n/a      n/a      1 to 12  n/a   n/a        twelve trials on run 28's tree
    31   e7fdc71  route        0.419    0.000    0.100    3        0     n/a        release run 8, clean clone
    31   e7fdc71  sign-off     0.471    0.000    0.050    n/a      0     1.508      release run 8, SIGNOFF PASS
+   32   007a3d4+ ECO          0.466    0.000    0.055    n/a      0     n/a        trim with the least lift that
+                                                                                   reaches the window; not kept
    ==== ======== ============ ======== ======== ======== ======== ===== ========== =================================
 
 A commit marked + had local changes to the flow files. Slack, hold and
@@ -97,7 +99,7 @@ The run records are:
 - *Release 1.1: power recovery*, for runs 20 and 21
 - *Release 1.1: overflow at macro corners*, for runs 22 to 28
 - *Release 1.1: skew trim and the last tracks of overflow*, for runs 29 to
-  31
+  32
 
 From run 8 on, overflow is the count that the route stage's gate reads after
 repair, and sign-off rows give the sign-off deck's DRC count where the run
