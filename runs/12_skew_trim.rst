@@ -99,9 +99,12 @@ its gate.
    ================================================== =========== =========
 
 The remainder after repair moves between 1 and 12 tracks with small changes
-to the cuts, and in every trial that kept some, an edge at or next to FIFO
-macro 3's north-east corner remained. None reached zero, so the flow was not
-changed, and choosing the best of these draws would be chance, not a fix.
+to the cuts. In ten of the eleven trials whose edges were read, one of them
+lay at or within 30 um of FIFO macro 3's north-east corner. The others lay
+at the south-east corner of FIFO macro 4, the pin-edge corner at the mouth
+of pair 2's channel, in the die's edge strips beside the macros and in the
+central column. None reached zero, so the flow was not changed, and choosing
+the best of these draws would be chance, not a fix.
 Detailed routing clears the tracks in its first passes.
 
 Release run 8
