@@ -66,6 +66,7 @@
       "+test=streams",
       "+test=mixed",
       "+test=resets",
+      "+test=free_segments",
       "+test=random +seed=2",
       "+test=random +seed=1"
     ]

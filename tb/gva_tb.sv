@@ -1135,6 +1135,57 @@ module gva_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Run: free_segments
+  // ---------------------------------------------------------------------------
+
+  // The packer gives a packet's FIFO words back segment by segment. Each
+  // round sends two 1,452-byte packets of one camera back to back and stops
+  // pay_* once four or five of the first packet's six segments have been
+  // accepted. The first then holds its slot and at most 107 payload words,
+  // so the second (371 words) fits beside it and must be admitted.
+  longint segments_accepted;
+
+  initial segments_accepted = 0;
+
+  always @(posedge clk) begin
+    if (pay_tvalid && pay_tready && pay_tlast) segments_accepted <= segments_accepted + 1;
+  end
+
+  task automatic run_free_segments();
+    camera     item;
+    longint    start;
+    longint    target;
+    bit [31:0] dropped;
+
+    start_core();
+    setup_cameras(1);
+    for (int round = 0; round < 4; round++) begin
+      item = cameras[rng.range(0, PORTS - 1)];
+      target = segments_accepted + 4 + round % 2;
+      send(item.port, camera_frame(item, item.packet, FORMAT_PAYLOAD, 1452), 20);
+      send(item.port, camera_frame(item, item.packet + 1, FORMAT_PAYLOAD, 1452), 20);
+      item.packet += 2;
+
+      // Stop pay_* once the first segments have left, until the second packet is in
+      start = cycle;
+      while (segments_accepted < target && cycle - start < 20000) @(negedge clk);
+      if (segments_accepted < target) fail("the first packet's segments never left");
+      pay_ready_percent = 0;
+      while (!port_idle(item.port)) @(posedge clk);
+      wait_cycles(40);
+      pay_ready_percent = 100;
+      wait_drain();
+      read_register(REG_FRAMES_DROP + 12'(16 * item.port), dropped);
+      if (dropped != 0)
+        fail($sformatf("port %0d dropped a packet that fitted beside the segments that were left", item.port));
+      item.block++;
+      item.packet = 0;
+    end
+    model.finish();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Memory BIST monitor
   // ---------------------------------------------------------------------------
 
@@ -3191,6 +3242,14 @@ module gva_tb;
 
   initial begin
     #1;
+    if (test_name == "free_segments") begin
+      run_free_segments();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    #1;
     if (test_name == "mbist") begin
       run_mbist();
       run_done = 1;
@@ -3250,8 +3309,8 @@ module gva_tb;
   initial begin
     #1;
     $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
-    if (!(test_name inside {"workload", "saturate", "latency", "large", "mbist", "errors", "registers", "streams", "mixed", "resets", "random",
-                              "block_ends", "reset_phases"})) begin
+    if (!(test_name inside {"workload", "saturate", "latency", "large", "free_segments", "mbist", "errors", "registers", "streams", "mixed",
+                              "resets", "random", "block_ends", "reset_phases"})) begin
       fail($sformatf("unknown run %s", test_name));
     end else begin
       wait (run_done);
