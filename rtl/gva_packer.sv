@@ -41,6 +41,8 @@ module gva_packer
   localparam int QUEUE_BITS         = $clog2(QUEUE_DEPTH);
   localparam int COUNT_BITS         = 7;
   localparam int SEGMENT_INDEX_BITS = LENGTH_BITS - $clog2(SEGMENT_BYTES);
+  localparam int OLDER              = 0;
+  localparam int NEWER              = 1;
 
   typedef logic [FIFO_ADDR_BITS-1:0] address_t;
   typedef logic [RING_BITS:0]        ring_pointer_t;
@@ -1017,25 +1019,25 @@ module gva_packer
   // Per-port state
   // ---------------------------------------------------------------------------
 
-  logic [PORTS-1:0]                 free_pending;
-  address_t [PORTS-1:0]             free_target;
-  count_t [PORTS-1:0]               free_countdown;
   logic [PORTS-1:0]                 free_join;
 
   for (genvar port = 0; port < PORTS; port++) begin : g_port
     localparam logic [PORT_BITS-1:0] PORT_ID = PORT_BITS'(port);
 
-    logic    decode_here;
-    logic    pick_here;
-    logic    transfer_free;
-    logic    decode_free;
-    logic    command_here;
-    logic    port_load;
-    logic    port_clk;
-    logic    free_load;
-    logic    free_clk;
-    logic    packet_clk;
-    packet_t packet_new;
+    logic           decode_here;
+    logic           pick_here;
+    logic           transfer_free;
+    logic           decode_free;
+    logic           command_here;
+    logic           port_load;
+    logic           port_clk;
+    logic           free_load;
+    logic           free_clk;
+    logic           packet_clk;
+    logic     [1:0] free_pending;
+    address_t [1:0] free_target;
+    count_t   [1:0] free_countdown;
+    packet_t        packet_new;
 
     assign decode_here   = decode_go && (decode_port == PORT_ID);
     assign pick_here     = pick && (pick_port == PORT_ID);
@@ -1057,7 +1059,8 @@ module gva_packer
                         || (arrived[port] != 2'd0)
                         || free_join[port]
                         || free_valid[port]
-                        || (free_pending[port] && (free_countdown[port] == '0));
+                        || (free_pending[OLDER] && (free_countdown[OLDER] == '0))
+                        || (free_pending[NEWER] && (free_countdown[NEWER] == '0));
 
     gva_clock_gate u_port_gate (
       .clk          (clk),
@@ -1151,35 +1154,65 @@ module gva_packer
     // would need room for two full frames. The words still outstanding are
     // added one cycle after the transfer, from the register, to keep the
     // credit logic of that cycle out of the sum.
+    //
+    // A segment's last words are still on their way when the port's next
+    // segment is transferred, so two frees are held, the older and the newer.
+    // Words arrive in order and the newer count includes the older's words,
+    // so a third free takes the older's place by moving the newer down.
+    logic         free_fire_older;
+    logic         free_fire_newer;
+    logic         free_push;
+    count_t [1:0] free_remaining;
+
+    assign free_fire_newer = free_pending[NEWER] && (free_countdown[NEWER] == '0) && !skip_stored[port];
+    assign free_fire_older = free_pending[OLDER] && (free_countdown[OLDER] == '0) && !skip_stored[port];
+    assign free_push       = transfer_free || decode_free;
+
+    always_comb begin
+      for (int slot = 0; slot < 2; slot++) begin
+        if (free_join[port] && (slot == NEWER)) begin
+          free_remaining[slot] = free_countdown[slot] + outstanding[port] - count_t'(arrived[port]);
+        end else if (free_countdown[slot] >= count_t'(arrived[port])) begin
+          free_remaining[slot] = free_countdown[slot] - count_t'(arrived[port]);
+        end else begin
+          free_remaining[slot] = '0;
+        end
+      end
+    end
+
     always_ff @(posedge free_clk or negedge rst_n) begin
       if (!rst_n) begin
-        free_pending[port]   <= 1'b0;
-        free_join[port]      <= 1'b0;
-        free_target[port]    <= '0;
-        free_countdown[port] <= '0;
-        free_valid[port]     <= 1'b0;
-        free_address[port]   <= '0;
+        free_pending       <= '0;
+        free_join[port]    <= 1'b0;
+        free_target        <= '0;
+        free_countdown     <= '0;
+        free_valid[port]   <= 1'b0;
+        free_address[port] <= '0;
       end else begin
-        free_valid[port] <= 1'b0;
+        free_valid[port] <= free_fire_newer || free_fire_older;
         free_join[port]  <= transfer_free;
-        if (transfer_free) begin
-          free_pending[port]   <= 1'b1;
-          free_target[port]    <= next_end;
-          free_countdown[port] <= count_t'(next_words);
-        end else if (free_join[port]) begin
-          free_countdown[port] <= free_countdown[port] + outstanding[port] - count_t'(arrived[port]);
-        end else if (decode_free) begin
-          free_pending[port]   <= 1'b1;
-          free_target[port]    <= decode_end;
-          free_countdown[port] <= outstanding_next[port];
-        end else if (free_pending[port] && (free_countdown[port] == '0) && !skip_stored[port]) begin
-          free_pending[port] <= 1'b0;
-          free_valid[port]   <= 1'b1;
-          free_address[port] <= free_target[port];
-        end else if (free_countdown[port] >= count_t'(arrived[port])) begin
-          free_countdown[port] <= free_countdown[port] - count_t'(arrived[port]);
-        end else begin
-          free_countdown[port] <= '0;
+        free_countdown[OLDER] <= free_remaining[OLDER];
+        free_countdown[NEWER] <= free_remaining[NEWER];
+
+        // Release
+        if (free_fire_newer) begin
+          free_pending       <= '0;
+          free_address[port] <= free_target[NEWER];
+        end else if (free_fire_older) begin
+          free_pending[OLDER] <= 1'b0;
+          free_address[port]  <= free_target[OLDER];
+        end
+
+        // New free
+        if (free_push) begin
+          if (free_pending[NEWER] && !free_fire_newer) begin
+            free_pending[OLDER]   <= 1'b1;
+            free_target[OLDER]    <= free_target[NEWER];
+            free_countdown[OLDER] <= free_remaining[NEWER];
+          end
+          free_pending[NEWER]   <= 1'b1;
+          free_target[NEWER]    <= transfer_free ? next_end : decode_end;
+          free_countdown[NEWER] <= transfer_free ? count_t'(next_words) : outstanding_next[port];
         end
       end
     end
