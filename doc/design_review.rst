@@ -332,8 +332,9 @@ it.
        and another domain's synchronizer.
      - minor
      - u_axil_reset_seen takes the rst_axil_n pin as data through two stages
-       of its own, with the same edge counts as before (design specification,
-       section 9.3).
+       of its own. The assertion counts are as before, and the release now
+       reaches the core at the second or third clk edge after the pin rises
+       (design specification, section 9.3).
      - sign-off crossings check, bench run resets
    * - DR-36
      - Every new enable of a group with reset is open while the datapath reset

@@ -255,9 +255,9 @@ cycles and four clk_axil cycles. Table 6 gives what each reset does alone.
    ============ ==================================================================================
    Reset        Effect
    ============ ==================================================================================
-   rst_n        Resets every clk register. After release the core waits 3 cycles for its
-                synchronizer and clears its tables for 256 cycles, so the MAC ports and the
-                AXI4-Lite slave are ready about 260 cycles after release. Frames, segments and
+   rst_n        Resets every clk register. After release the core clears its tables for 256
+                cycles, and rxN_tready and READY are first sampled high at the 264th clk edge,
+                counting the first edge that samples rst_n high as the first. Frames, segments and
                 descriptors in flight are lost, and the DMA must be reset with the core. An
                 AXI4-Lite access accepted before the reset is answered SLVERR. The SRAM contents
                 are kept.
@@ -294,7 +294,7 @@ given with scan_en low at the shift frequency. Scan test is left by lowering
 test_mode and scan_en and pulsing rst_n, which also clears the tables.
 
 The BIST mode is entered by raising mbist_en, which holds the core in reset
-from the fifth clk edge on. It is left by lowering mbist_en and then pulsing
+from edge 5 on, counting the first edge that samples mbist_en high as edge 0. It is left by lowering mbist_en and then pulsing
 rst_n, since the core stays in reset until rst_n has been asserted and
 released.
 

@@ -78,7 +78,8 @@ rxN_tready is high in every cycle in which the core is out of reset and its
 initialization sweep has ended, and a byte offered while rxN_tready is low is
 lost. The first byte accepted after rxN_tready rises starts a frame. A MAC
 that is in the middle of a frame at that point delivers its tail as a frame of
-its own, which fails the header checks.
+its own, which fails the header checks. Frames may follow one another with no
+idle cycle between them.
 
 2.3 Payload and descriptor streams
 ----------------------------------
@@ -164,7 +165,9 @@ byte of the frame.
                 at least 14 + total length bytes
    20           flags MF = 0 and fragment offset 0           FRAMES_MALFORMED
    23           protocol 17 (UDP)                            FRAMES_MALFORMED
-   24           IPv4 header checksum correct                 FRAMES_MALFORMED
+   24           IPv4 header checksum: the one's complement   FRAMES_MALFORMED
+                sum over the IPv4 header, checksum included,
+                is 0xFFFF (RFC 1071)
    38           UDP length = IPv4 total length - 20          FRAMES_MALFORMED
    46           GVSP byte 4: EI flag (bit 7) set, format     FRAMES_MALFORMED
                 (bits 3:0) leader 1, trailer 2 or payload 3
@@ -198,13 +201,14 @@ and header fault meet is counted once, as FRAMES_FCS.
 
 A frame that passes its checks is admitted when its payload fits in the port's
 payload FIFO and its header queue has a free entry at its last byte. The FIFO
-holds 512 words of 32 bits and each frame takes 8 words plus its payload,
-rounded up to whole words, so the FIFO is filled word by word while the frame
-arrives and the frame is dropped only if the FIFO fills before its last byte.
-Header queue entries are freed as soon as the context engine has taken the
-header. A frame that is dropped for want of room is counted as
-FRAMES_DROPPED, as is every frame received while its port is disabled in
-PORT_EN. A frame is either wholly admitted or wholly dropped.
+has 512 words of 32 bits, of which 511 can be in use. Each frame takes 8 words
+plus its payload, rounded up to whole words, so the FIFO is filled word by
+word while the frame arrives and the frame is dropped only if the FIFO fills
+before its last byte. Header queue entries are freed as soon as the context
+engine has taken the header. A frame that is dropped for want of room is
+counted as FRAMES_DROPPED. A frame received while its port is disabled is
+counted as FRAMES_DROPPED alone, whatever its checks. PORT_EN is applied at a
+frame's first byte. A frame is either wholly admitted or wholly dropped.
 
 4 Streams and the context engine
 ================================
@@ -323,11 +327,12 @@ block.
 
 The payload of every accepted packet with at least one byte is sent on
 ``pay_*`` in segments of at most 256 bytes, the first segment starting with
-payload byte 0. Each segment is one AXI4-Stream packet ending with pay_tlast.
-Every segment has a placement descriptor, and the n-th segment on pay_* (in
-pay_tlast order) belongs to the n-th placement on desc_*. The placement is
-placed in the descriptor stream before the segment's first payload beat is
-sent, but the two streams are not otherwise tied in time. A packet with no
+payload byte 0. Every segment but a packet's last is 256 bytes. Each segment
+is one AXI4-Stream packet ending with pay_tlast. Every segment has a placement
+descriptor, and the n-th segment on pay_* (in pay_tlast order) belongs to the
+n-th placement on desc_*. The placement's first beat is accepted on desc_*
+before the segment's first payload beat is accepted on pay_*, but the two
+streams are not otherwise tied in time. A packet with no
 payload sends no placement. Discarded packets send nothing on pay_*.
 
 Segments of different ports are interleaved: the block takes one segment
@@ -364,13 +369,16 @@ The header of an admitted frame is at the head of its queue in the seventh
 cycle after the clk edge that accepts the frame's last byte. The parser waits
 that long for the last payload word to be written and for the FIFO to report
 that it fitted. With the engine and the packer idle, the first beat of the
-frame's first descriptor is valid on desc_* 13 cycles after its header
-reached the queue head, so 20 cycles after that edge.
+frame's first placement is valid on desc_* 13 cycles after its header reached
+the queue head, so 20 cycles after that edge. A CLOSE, or the COMPLETE of a
+packet without payload, that comes first is valid 11 cycles after the queue
+head (18 after that edge). A figure of N cycles after edge E means valid from
+edge E + N, and so first sampled at edge E + N + 1.
 
 5.4 Event order
 ---------------
 
-A CLOSE leaves before the first placement of the packet that caused it, and
+Descriptors of one port leave in packet order. A CLOSE leaves before the first placement of the packet that caused it, and
 after every descriptor of earlier packets of the same port. A COMPLETE leaves
 after the last placement of the packet that caused it. So for each stream, no
 placement of a block follows its CLOSE or COMPLETE, and no placement of a new
@@ -455,9 +463,11 @@ A write to OP_CMD starts a table operation. Table 11 gives its fields.
    ======= ====== ===============================================================
 
 OP_BUSY is set from the write until the operation has been done, and then
-OP_DONE is set. MATCH_WRITE writes OP_DATA1:OP_DATA0 to the entry. The read
-operations leave their result in OP_DATA0 and up (64 bits for MATCH_READ and
-BITMAP_READ, 128 bits for CONTEXT_READ). STREAM_CLEAR sets the stream's
+OP_DONE is set. A write to OP_CMD that starts an operation clears OP_DONE.
+MATCH_WRITE writes OP_DATA1:OP_DATA0 to the entry. The read operations leave
+their result in OP_DATA0 and up (64 bits for MATCH_READ and BITMAP_READ, 128
+bits for CONTEXT_READ). MATCH_READ and BITMAP_READ leave OP_DATA2 and OP_DATA3
+unchanged. STREAM_CLEAR sets the stream's
 context and its four bitmap words to zero. A write to OP_CMD or OP_DATA while
 OP_BUSY is set is answered SLVERR and ignored. Each operation is done by the
 engine in a grant slot of its own, between two headers.
@@ -471,10 +481,12 @@ engine in a grant slot of its own, between two headers.
 ``rst_n`` must be held low for at least 64 ns (8 clk cycles). The core enters
 reset at the second clk edge after the assertion, or at the third if the
 assertion falls within the setup time of the first. rxN_tready, pay_tvalid
-and desc_tvalid fall on that clk edge. After
-the release the core leaves reset at the fifth or sixth clk edge and then
-writes zero into every match, context and bitmap word (256 cycles). Until
-that sweep has ended READY is 0, every rxN_tready is low and pay_tvalid and
+and desc_tvalid fall on that clk edge. After the release the core writes zero
+into every match, context and bitmap word (256 cycles). rxN_tready and READY
+are first sampled high at the 264th clk edge after the release, counting the
+first edge that samples rst_n high as the first (the 265th where the release
+meets an edge's setup time, the 259th with test_mode high). Until that sweep
+has ended READY is 0, every rxN_tready is low and pay_tvalid and
 desc_tvalid are low. Segments and descriptors in flight are lost, and the DMA
 must be reset with the core. Registers and counters return to their reset
 values.
@@ -483,7 +495,8 @@ The AXI4-Lite slave sees the reset through READY and a synchronizer. From the
 third clk_axil edge after the assertion, or the fourth, until the sweep has
 ended it accepts no access (awready, wready and arready are low). An access
 that was accepted before the core reset or in those edges is answered SLVERR,
-with read data 0. The exception is a response given at one of the first three
+with read data 0. A write counts as accepted once its address or its data has
+been accepted. The exception is a response given at one of the first three
 clk_axil edges after the assertion (four, where the later count applies),
 which can still carry the normal answer with the values from before the
 reset.
@@ -518,16 +531,16 @@ any answer until both clocks run again.
 7.4 Memory BIST
 ---------------
 
-From the eighth clk edge after mbist_en rises the core is held in reset, no
-port is ready, and a March C- test runs over all 16 SRAM macros (both ports of
-each payload FIFO). mbist_done rises when the test has ended and stays high
+Edge 0 is the first rising clk edge at which mbist_en is sampled high. The
+core enters reset at edge 5, so rxN_tready is first sampled low at edge 6.
+The core then stays in reset, no port is ready, and a March C- test runs over
+all 16 SRAM macros (both ports of each payload FIFO). mbist_done rises when the test has ended and stays high
 with mbist_fail while mbist_en is high. mbist_fail is high if any read
 returned a wrong word. Both outputs are gated by mbist_en, so they are 0 in
 every cycle in which mbist_en is low.
 
-The length of the test is counted in rising clk edges. Edge 0 is the first
-edge at which mbist_en is sampled high, and mbist_done is first sampled high
-at edge 10,254. This holds with test_mode low and mbist_en raised after the
+The length of the test is counted in rising clk edges from edge 0, and
+mbist_done is first sampled high at edge 10,254. This holds with test_mode low and mbist_en raised after the
 core has left reset, and in scan test with scan_en low while rst_n stays
 high. mbist_en passes through a two-stage synchronizer, so a
 rise that misses the setup time of an edge can be taken at that edge or at the

@@ -162,7 +162,9 @@ in each cycle.
 
 The packer moves the free boundary after each segment, not only after the
 last segment of a frame. Section 7.5 shows that freeing whole frames overflows
-the FIFO. It frees a slot no earlier than the cycle after the slot's
+the FIFO. A segment's last words are still on their way when the port's next
+segment starts, so each port holds two frees, and each segment's words are
+given back once its own last word has arrived. It frees a slot no earlier than the cycle after the slot's
 command_stored pulse, so that no engine write lands in freed words. A
 discarded packet is freed without its payload being read.
 
@@ -273,8 +275,9 @@ the last beat. pay_* leaves through a skid buffer. Descriptors pass through
 the staging of new descriptors (the pick of a segment and the decode of a
 CLOSE or COMPLETE). It never stops the payload of a segment whose placement
 is already staged, because the payload path does not look at the FIFO. The
-payload of a segment never leads its placement. It starts once the placement
-has left the block (section 5.3).
+payload of a segment never leads its placement. Its first beat is accepted on
+pay_* only after the placement's first beat has been accepted on desc_*
+(section 5.3).
 
 The packer stages a COMPLETE with the placement of the packet's last segment,
 before that segment's payload has been read. ``gva_desc_out`` therefore holds
@@ -437,16 +440,17 @@ packer, which the limit does not cover.
 7.5 FIFO occupancy
 ------------------
 
-A 1,452-byte frame takes 8 + 363 = 371 words (1,484 bytes) of the 512. When
+A 1,452-byte frame takes 8 + 363 = 371 words (1,484 bytes) of the 511 that
+can be in use, since one of the FIFO's 512 words is kept unused. When
 the frames of all eight ports end in the same cycle, the port served last
 starts its first segment after 7 segments of 32 beats, at about cycle 234. Its
 next frame starts 24 cycles after the last one ended (FCS, gap and preamble)
 and its payload about 86 cycles after it, at one word every 4 cycles. The port
 then holds 371 + 8 + (234 - 86) / 4 = 416 words, and 424 words (1,696 bytes)
 at the end of its first segment. From then on it loses 64 words and gains 64
-in each round of eight segments (256 cycles), so 88 words remain free. The
-FIFO would overflow only if that first segment ended after cycle 618,
-when 371 + 8 + (618 - 86) / 4 = 512.
+in each round of eight segments (256 cycles), so 87 words remain free. The
+FIFO would overflow only if that first segment ended after cycle 614,
+when 371 + 8 + (614 - 86) / 4 = 511.
 
 Freed per segment, the FIFO holds little more than one frame. Freed only
 after a whole frame, it must hold the drained frame until its sixth segment,
@@ -490,9 +494,10 @@ budget.
 
 The signals that cross between the domains are registered on both sides. The
 access handshake between ``gva_axil_slave`` and ``gva_regs`` has four phases,
-so a request that is high at two clk edges is taken once. core_ready is
-synchronized into clk_axil, and the synchronized rst_axil_n into clk, because
-both fall asynchronously with their resets.
+so a request that is high at two clk edges is taken once. core_ready reaches
+clk_axil through a two-stage synchronizer. The rst_axil_n pin reaches clk
+through u_axil_reset_seen, two clk stages that take the pin as data because
+it falls asynchronously (section 9.3).
 
 In scan shift both clock ports are driven at 25 MHz (40 ns). The two domains
 lie on separate scan chains (section 15.1), so no shift path crosses between
@@ -518,15 +523,17 @@ the two stages of the copy. test_mode selects the pin in place of clocked_n
 for scan test.
 
 ``rst_n`` resets all clk registers. The engine then sweeps its tables for 256
-cycles, so READY and the ports rise about 262 cycles after release. The
+cycles, so rxN_tready and READY are first sampled high at the 264th clk edge
+after the release (the Bearberry-GVA interface specification, section 7.1). The
 AXI4-Lite slave keeps running and sees core_ready fall through its
 synchronizer. It answers an access that it accepted before the reset with
 SLVERR and accepts no new one until READY, within the limits of section 9.3.
 The SRAMs keep their contents, and the sweep clears the tables.
 
-``rst_axil_n`` resets the AXI4-Lite slave alone. The core sees it through a
-``gva_sync_bit`` fed by held_n of the slave's synchronizer, at the second or
-third clk edge after assertion. The register file then withdraws a host
+``rst_axil_n`` resets the AXI4-Lite slave alone. The core sees it through
+u_axil_reset_seen, which takes the pin through two clk stages of its own
+(section 9.3), so the core ignores requests from the second or third clk edge
+after the assertion until the second or third clk edge after the release. The register file then withdraws a host
 operation that the arbiter has not granted and marks a granted one, whose
 result it drops when the engine delivers it in cycle 8 of the slot. The mark
 is a register, so it does not depend on the length of the reset. An operation
@@ -558,9 +565,10 @@ the third clk edge (24 ns) and that of ``rst_axil_n`` by the third clk_axil
 edge (48 ns), so both are asserted within the minimum. The minimum also spans
 a whole grant slot, so a host operation granted before ``rst_axil_n`` ends
 within the reset, and the register file keeps the decision to drop its result
-in a register. The other domain sees ``rst_n`` through READY, which stays low
-for about 262 cycles after release, and ``rst_axil_n`` through a synchronizer
-fed by held_n, which stays low until three clk_axil edges after release. A
+in a register. The other domain sees ``rst_n`` through READY, which is first
+sampled high at the 264th clk edge after release, and ``rst_axil_n`` through
+u_axil_reset_seen, which stays low until the second or third clk edge after
+release. A
 reset of the minimum length can begin in each cycle of a grant slot and of a
 clk_axil period, which is how the testbench applies it.
 
@@ -693,8 +701,10 @@ After scan test the block is returned to func with test_mode low and a pulse
 on ``rst_n``, which also sweeps the tables.
 
 Raising mbist_en holds the core in reset through the hold input of its
-synchronizer, within two clk edges, so no port is ready and no functional access
-meets a BIST_EN edge. The BIST controller is reset from ``rst_n`` through a
+synchronizer. The core enters reset at edge 5, counting the first edge that
+samples mbist_en high as edge 0 (the Bearberry-GVA interface specification,
+section 7.4), so no port is ready and no functional access meets a BIST_EN
+edge. The BIST controller is reset from ``rst_n`` through a
 synchronizer without the hold.
 After mbist_en falls, mbist_done and mbist_fail return to 0 and the core stays
 in reset until ``rst_n`` has been pulsed, after which the sweep clears the
@@ -1111,7 +1121,10 @@ Each enable is built from registers or ports and a few gates, and is timed at
 the slow corner against the gate's clock, which arrives about 0.5 ns before
 the registers' clocks. Every enable of a group with reset is also open while
 the domain's reset is asserted, so that the group is reset at a clock edge
-in simulation as well as by its asynchronous pin. A gate whose enable stays
+in simulation as well as by its asynchronous pin. The exceptions are the gates
+of the OP_DATA registers (gva_regs) and of the counters' event, missing-count
+and count registers (gva_counters), whose groups are cleared by their
+asynchronous pins alone. A gate whose enable stays
 open in most cycles at the workload is kept where it still stops the clock
 in a third of them: the parsers' input and byte gates are open in 62% to 67%
 of cycles.
