@@ -60,7 +60,8 @@ global_connect
 detailed_placement
 foreach inst $trunk_insts { $inst setPlacementStatus FIRM }
 
-# The nets from the clk pin to the taps are routed at twice the width and spacing.
+# The nets from the clk pin to the taps, and the clk_axil trunk below, are routed at twice the width and
+# spacing.
 create_ndr -name clock_double -width *2 -spacing *2
 foreach net [concat [list $clock_net] $trunk_nets] {
     assign_ndr -ndr clock_double -net [$net getName]
@@ -86,6 +87,7 @@ set tree_options {-sink_clustering_size 8 -max_skew 0.25 -buf_list {sg13g2_buf_4
                   -apply_ndr none}
 if {[llength $gated_nets]} { clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options }
 clock_tree_synthesis -clk_nets [list [$axil_net getName]] {*}$tree_options
+foreach net [clock_trunk_nets clk_axil] { assign_ndr -ndr clock_double -net [$net getName] }
 
 set ::clock_tree_built 1
 read_constraints
@@ -264,6 +266,7 @@ for {set round 0} {$round < 6} {incr round} {
     set axil_net [[$block findBTerm clk_axil] getNet]
     lappend pads [insert_buffer -buffer_cell $cell -net [$axil_net getName] -location [list $pad_x $pad_y] \
                       -buffer_name clk_axil_pad_buffer -net_name clk_axil_pad]
+    foreach net [clock_trunk_nets clk_axil] { assign_ndr -ndr clock_double -net [$net getName] }
     reroute
 }
 

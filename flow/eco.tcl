@@ -488,6 +488,14 @@ for {set round 0} {$round < $rounds} {incr round} {
     # The tree is trimmed first, so that repair sees the new clock arrivals.
     if {$skew_wide} { set trim_left [expr {[skew_trim] > 0}] }
 
+    # A trim cell in the clk_axil trunk adds a trunk net, which takes the trunk's wide rule.
+    set widened {}
+    foreach net [clock_trunk_nets clk_axil] {
+        if {[$net getNonDefaultRule] ne "NULL"} continue
+        assign_ndr -ndr clock_double -net [$net getName]
+        lappend widened $net
+    }
+
     # The buffer goes 25 um out from the macro's edge, past the halo, on the side of the pin.
     foreach iterm $slow_pins {
         set macro [[$iterm getInst] getBBox]
@@ -524,6 +532,7 @@ for {set round 0} {$round < $rounds} {incr round} {
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
         }
     }
+    foreach net $widened { dict set touched [$net getName] $net }
     puts "ECO round $round touched [dict size $touched] nets"
 
     # Wires of touched nets are routed again from the start, so that no stub stays at a moved pin.

@@ -232,6 +232,34 @@ proc corner_slack {corner path_delay} {
     list $worst $total $failing
 }
 
+# A clock's trunk: its pin net and the nets of its first two buffer levels. Delay cells and the pad cells
+# at a clock's pin (named <pin>_pad_buffer) lie within a level.
+proc clock_trunk_nets {port} {
+    trunk_walk [[[ord::get_db_block] findBTerm $port] getNet] 0 ${port}_pad_buffer*
+}
+
+proc trunk_walk {net level pads} {
+    set found [list $net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_dlygate* $master] || [string match $pads [$inst getName]]} {
+            set next $level
+        } elseif {$level < 2 && ([string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master])} {
+            set next [expr {$level + 1}]
+        } else {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend found {*}[trunk_walk [$output getNet] $next $pads]
+            }
+        }
+    }
+    return $found
+}
+
 # The timer's pin of an odb instance pin. Names from odb escape some brackets and not others.
 proc sta_pin {iterm} {
     set name [string map {\\ ""} [[$iterm getInst] getName]]
