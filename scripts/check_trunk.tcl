@@ -2,7 +2,7 @@
 # check_trunk.tcl: width of the routed clock trunk wires
 # ==============================================================================
 
-# Run as: GVA_DEF=build/gva/6_final.def openroad -no_init -exit scripts/check_trunk.tcl
+# Run as: GVA_DEF=build/gva/6_final.def GVA_CLOCK_PORT=clk openroad -no_init -exit scripts/check_trunk.tcl
 
 set failures 0
 
@@ -22,18 +22,23 @@ proc finish {} {
 # Targets
 # ------------------------------------------------------------------------------
 
-set clock_port   [expr {[info exists ::env(GVA_CLOCK_PORT)] ? $::env(GVA_CLOCK_PORT) : "clk"}]
+set clock_port   [expr {[info exists ::env(GVA_CLOCK_PORT)] ? $::env(GVA_CLOCK_PORT) : ""}]
 set width_factor 2.0
 set levels       2
 # The router narrows a wire to the pin's own width where it enters a pin. A narrow segment whose both ends lie
 # within this reach of a pin shape of the net is counted as such a taper, listed, and not failed.
 set taper_reach  3.0
 set buffers      {sg13g2_buf_* sg13g2_inv_*}
+set delays       {sg13g2_dlygate*}
 
 # ------------------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------------------
 
+if {$clock_port eq ""} {
+    verdict 0 input "GVA_CLOCK_PORT names no clock pin"
+    finish
+}
 if {![info exists ::env(GVA_DEF)] || ![file exists $::env(GVA_DEF)]} {
     verdict 0 input "GVA_DEF names no layout"
     finish
@@ -57,23 +62,36 @@ set dbu   [$block getDbUnitsPerMicron]
 # Trunk nets
 # ------------------------------------------------------------------------------
 
-proc is_buffer {inst} {
-    foreach pattern $::buffers {
-        if {[string match $pattern [[$inst getMaster] getName]]} { return 1 }
+proc matches {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} { return 1 }
     }
     return 0
 }
 
-# Nets driven by the buffers and inverters that a net feeds.
-proc next_level {net} {
-    set nets {}
+# Delay cells and the pad cells at the clock pin (named <pin>_pad_buffer) lie within a level, so their
+# output nets belong to the level of their input.
+proc walk {net level} {
+    global buffers delays pads levels
+    set found [list [list $level $net]]
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] || ![is_buffer [$iterm getInst]]} continue
-        foreach output [[$iterm getInst] getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        if {[$iterm isOutputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[matches $master $delays] || [string match $pads [$inst getName]]} {
+            set next $level
+        } elseif {$level < $levels && [matches $master $buffers]} {
+            set next [expr {$level + 1}]
+        } else {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend found {*}[walk [$output getNet] $next]
+            }
         }
     }
-    return $nets
+    return $found
 }
 
 set port [$block findBTerm $clock_port]
@@ -81,17 +99,13 @@ if {$port eq "NULL" || [$port getNet] eq "NULL"} {
     verdict 0 input "no net on the $clock_port pin"
     finish
 }
-set level_nets [list [$port getNet]]
-set trunk [list [list 0 [$port getNet]]]
+set pads  ${clock_port}_pad_buffer*
+set trunk [walk [$port getNet] 0]
 for {set level 1} {$level <= $levels} {incr level} {
-    set found {}
-    foreach net $level_nets { lappend found {*}[next_level $net] }
-    if {![llength $found]} {
+    if {[lsearch -index 0 -exact $trunk $level] < 0} {
         verdict 0 input "the $clock_port tree has no buffer level $level"
         finish
     }
-    foreach net $found { lappend trunk [list $level $net] }
-    set level_nets $found
 }
 
 # ------------------------------------------------------------------------------

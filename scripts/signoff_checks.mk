@@ -28,10 +28,18 @@ check-clock:
 	for corner in $(CLOCK_CORNERS); do grep -v '^\[INFO' $(CHECK_LOGS)/clock_$$corner.log; echo; done; \
 	exit $$status
 
+# Both clocks' trunks. Each clock reports before the target fails.
+TRUNK_CLOCKS ?= clk clk_axil
+
 check-trunk:
 	@mkdir -p $(CHECK_LOGS)
-	GVA_DEF=$(CHECK_DEF) $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/check_trunk.tcl \
-	    > $(CHECK_LOGS)/trunk.log 2>&1; status=$$?; grep -v '^\[INFO' $(CHECK_LOGS)/trunk.log; exit $$status
+	@status=0; \
+	for clock in $(TRUNK_CLOCKS); do \
+	    GVA_DEF=$(CHECK_DEF) GVA_CLOCK_PORT=$$clock $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/check_trunk.tcl \
+	        > $(CHECK_LOGS)/trunk_$$clock.log 2>&1 || status=1; \
+	    grep -v '^\[INFO' $(CHECK_LOGS)/trunk_$$clock.log; \
+	done; \
+	exit $$status
 
 # Supply reports at the workload, from the sign-off command's solver output. The EM check writes the worst
 # segments of each layer as it runs, so em-report is the same run.
