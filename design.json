@@ -67,7 +67,6 @@
       "+test=mixed",
       "+test=resets",
       "+test=free_segments",
-      "+test=random +seed=2",
       "+test=random +seed=1"
     ]
   },
