@@ -131,3 +131,17 @@ mutant-open-proof-16: $(MUTANT_OUT)/16/rtl/patched
 	    --parameter PORT=5 --gate-parameter MASK=0 --hold scan_en=0 --released $(VIEW_FILES) \
 	    --mutated $(VIEW_FILES) || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Tests
+# ------------------------------------------------------------------------------
+
+# Mutant 97 drops port 6's older free, so that port's frees wait for the packet's last segment, which
+# only a run that stalls pay_* behind that port shows. The run free_segments over FREE_SEEDS must fail
+# with the fault on each port in turn.
+FREE_SEEDS ?= $(shell seq 1 16)
+
+.PHONY: mutant-test-97
+
+mutant-test-97: $(MUTANT_OUT)/97/rtl/patched
+	bash scripts/mutant_seeds.sh $(MUTANT_OUT)/97 "$(FREE_SEEDS)"

@@ -10,14 +10,20 @@ OUT=${BENCH_OUT:-build/bench}
 PERIOD_NS=${PERIOD_NS:-8}
 THREADS=${THREADS:-4}
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+# A copy of the RTL (a folder holding rtl/) and runs separated by ';' may replace the project's.
+RTL_ROOT=${BENCH_RTL:-.}
 
 # ------------------------------------------------------------------------------
 # Sources and runs from design.json
 # ------------------------------------------------------------------------------
 
-mapfile -t RTL < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+mapfile -t RTL < <(python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + f for f in json.load(open("design.json"))["files"]))' "$RTL_ROOT")
 mapfile -t BENCH < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
-mapfile -t RUNS < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+if [ -n "${BENCH_RUNS:-}" ]; then
+  IFS=';' read -ra RUNS <<< "$BENCH_RUNS"
+else
+  mapfile -t RUNS < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+fi
 if [ ${#RTL[@]} -eq 0 ] || [ ${#BENCH[@]} -eq 0 ] || [ ${#RUNS[@]} -eq 0 ]; then
   echo "design.json names no RTL, bench files or runs"
   echo "0 passed, 1 failed"
