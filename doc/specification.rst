@@ -966,8 +966,10 @@ hold buffers in release run 9. On the same routed layout the earlier rule
 took 309, and the worst hold slack at sign-off is +0.080 ns over all modes
 and corners, against +0.050 ns in release runs 7 and 8.
 
-Root, trunk, spine and ribs are routed at twice the minimum width and spacing
-by a non-default rule. The router chooses their layers.
+The trunks of both clocks are routed at twice the minimum width and spacing by
+a non-default rule. For clk these are the pin net, junction, spine and ribs,
+and for clk_axil the pin net, the nets of its pad cells and its first two
+buffer levels. The router chooses their layers.
 
 Table 12 gives the insertion delay at the slow corner for release run 3
 (run 13 of the run records) and for the tree above (run 14), timed on the
