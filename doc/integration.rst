@@ -16,9 +16,13 @@ chip for its supply straps and its own routing. The block was closed at
 125 MHz against the slow corner (1.08 V, 125 C) and checked at the typical
 (1.20 V, 25 C) and fast (1.32 V, -40 C) corners.
 
-Every figure in these notes comes from release run 9 (run 35 of the table
+The packer gives each segment's FIFO words back once that segment's own last
+word has arrived, so a packet that fits beside the segments still held is
+admitted while pay_* is stalled.
+
+Every figure in these notes comes from release run 10 (run 38 of the table
 of layout runs), whose layout was built from a clean clone of commit
-4c2d29d. The timing figures were measured on its final
+7f10e05. The timing figures were measured on its final
 layout with the flow's extraction, whose wire capacitance is scaled by 1.12
 at the slow corner and by 0.88 at the fast corner.
 
@@ -64,7 +68,7 @@ closed. The files leave out the driving cells for the same reason as the
 models.
 
 The netlist for simulation has no fill cells (sg13g2_fill_1, _2, _4 and _8)
-and no antenna diodes (19 sg13g2_antennanp). The layout has no tap or decap
+and no antenna diodes (28 sg13g2_antennanp). The layout has no tap or decap
 cells.
 
 3 Placement and pins
