@@ -100,16 +100,21 @@ routes over the block on TopMetal2 only. The block's rows start about 10 um insi
 ------------------------------
 
 ``clk`` (125 MHz, 8.0 ns) enters at the middle of the west edge and
-``clk_axil`` (62.5 MHz, 16.0 ns) at the north edge. ``clk_axil`` must be
-``clk`` divided by two in the chip, with its rising edges aligned to rising
-edges of ``clk`` at the block's pins. The block times the paths between the
-two clocks as synchronous, with one clk period from launch to capture, so
-the chip must keep the two pins' rising edges within the skew that its own
-tree allows for on these paths. The clk_axil tree inside the block is padded
-to arrive 0.05 ns ahead of the mean arrival of clk at the tree stage. On
-the routed layout its mean arrives 0.040 ns ahead at the slow corner and
-0.010 ns at the typical corner, and 0.023 ns after it at the fast corner
-(Table 3).
+``clk_axil`` (62.5 MHz, 16.0 ns) at the north edge. The trunks of both
+clocks are routed at twice the minimum width and spacing. For clk these are
+the nets from the pin through the junction, spine and ribs to the taps, and
+for clk_axil the pin net, the nets of its pad cells and its first two buffer
+levels.
+
+``clk_axil`` must be ``clk`` divided by two in the chip, with its rising
+edges aligned to rising edges of ``clk`` at the block's pins. The block
+times the paths between the two clocks as synchronous, with one clk period
+from launch to capture, so the chip must keep the two pins' rising edges
+within the skew that its own tree allows for on these paths. The clk_axil
+tree inside the block is padded to arrive 0.05 ns ahead of the mean arrival
+of clk at the tree stage. On the routed layout its mean arrives 0.153 ns
+ahead at the slow corner, 0.072 ns at the typical corner and 0.010 ns at the
+fast corner (Table 3). At the slow corner this misses the aim by 0.103 ns.
 
 4.2 Insertion delay
 -------------------
@@ -122,20 +127,20 @@ constraints take from an sg13g2_buf_4 driving each clock pin. The last column
 gives the latest sink for an ideal edge at the pin, which is what the timing
 models' clock tree arcs give at zero input transition.
 
-.. table:: Table 3. Measured insertion delay in ns, release run 9
+.. table:: Table 3. Measured insertion delay in ns, release run 10
 
    ======  ========  =========  =====  ========  =====  ======  ==================
    Corner  Clock     Sinks      Count  Earliest  Mean   Latest  Latest, ideal edge
    ======  ========  =========  =====  ========  =====  ======  ==================
-   slow    clk       registers  14426  2.017     2.210  2.407   2.141
-   slow    clk       macros     48     2.037     2.148  2.268   2.001
-   slow    clk_axil  registers  119    2.018     2.170  2.298   2.266
-   typ     clk       registers  14426  1.249     1.366  1.493   1.344
-   typ     clk       macros     48     1.250     1.319  1.391   1.242
-   typ     clk_axil  registers  119    1.266     1.356  1.442   1.425
-   fast    clk       registers  14426  0.806     0.884  0.967   0.885
-   fast    clk       macros     48     0.806     0.849  0.893   0.811
-   fast    clk_axil  registers  119    0.846     0.907  0.959   0.950
+   slow    clk       registers  14562  2.061     2.279  2.491   2.218
+   slow    clk       macros     48     2.061     2.156  2.320   2.048
+   slow    clk_axil  registers  119    2.084     2.126  2.156   2.125
+   typ     clk       registers  14562  1.267     1.407  1.532   1.377
+   typ     clk       macros     48     1.267     1.324  1.422   1.267
+   typ     clk_axil  registers  119    1.306     1.335  1.364   1.348
+   fast    clk       registers  14562  0.814     0.910  0.983   0.897
+   fast    clk       macros     48     0.814     0.854  0.910   0.825
+   fast    clk_axil  registers  119    0.876     0.900  0.925   0.915
    ======  ========  =========  =====  ========  =====  ======  ==================
 
 The port budgets count from the mean arrival of each clock, so the MAC and
@@ -154,25 +159,25 @@ its load is mostly wire. Table 4 gives each clock pin's load from the extracted
 layout and the transition that the constraints' driver (sg13g2_buf_4) gives
 into it, measured between 20% and 80% of the supply.
 
-.. table:: Table 4. Clock pin load and transition, release run 9
+.. table:: Table 4. Clock pin load and transition, release run 10
 
    ======  =========  =========  =========  =========
    Corner  Clock pin  Load (pF)  Rise (ns)  Fall (ns)
    ======  =========  =========  =========  =========
-   slow    clk        0.1355     0.227      0.188
-   slow    clk_axil   0.0064     0.038      0.031
-   typ     clk        0.1238     0.135      0.106
-   typ     clk_axil   0.0061     0.023      0.019
-   fast    clk        0.1123     0.079      0.065
-   fast    clk_axil   0.0059     0.015      0.012
+   slow    clk        0.1347     0.226      0.186
+   slow    clk_axil   0.0060     0.037      0.031
+   typ     clk        0.1231     0.134      0.105
+   typ     clk_axil   0.0058     0.023      0.019
+   fast    clk        0.1117     0.080      0.066
+   fast    clk_axil   0.0056     0.015      0.012
    ======  =========  =========  =========  =========
 
-The chip's clock driver must drive 0.136 pF on clk with a rising transition
-of at most 0.227 ns at the slow corner (0.135 ns typical, 0.079 ns fast),
+The chip's clock driver must drive 0.135 pF on clk with a rising transition
+of at most 0.226 ns at the slow corner (0.134 ns typical, 0.080 ns fast),
 because the block's insertion delay, skew and port timing were closed with
 that edge. A slower edge adds to the insertion delay of every clk sink
 alike, and the timing models account for it through their tables. clk_axil
-presents 6.4 fF at the slow corner.
+presents 6.0 fF at the slow corner.
 
 5 Timing models
 ===============
