@@ -203,47 +203,47 @@ uncertainties, 5% cell derate and 20 fF output load. Setup and hold are the
 requirements at the pin after the clock edge at the clock pin. The output
 figures are the latest and earliest change at the pin after that edge.
 
-.. table:: Table 5. Model against layout in ns, release run 9
+.. table:: Table 5. Model against layout in ns, release run 10
 
    =========  ==============  ==========  ===========  ==========  ==========  =========  ===========  ==========
    Interface  Port            Figure      slow layout  slow model  typ layout  typ model  fast layout  fast model
    =========  ==============  ==========  ===========  ==========  ==========  =========  ===========  ==========
-   mac        rx0_tdata[0]    setup       -0.472       -0.472      -0.260      -0.260     -0.120       -0.120
-   mac        rx0_tdata[0]    hold        1.145        1.145       0.775       0.775      0.555        0.555
-   mac        rx3_tvalid      setup       -0.507       -0.507      -0.239      -0.239     -0.088       -0.088
-   mac        rx3_tvalid      hold        1.172        1.172       0.762       0.762      0.524        0.524
-   mac        rx7_tlast       setup       -0.401       -0.401      -0.173      -0.173     -0.034       -0.034
-   mac        rx7_tlast       hold        1.114        1.114       0.716       0.716      0.491        0.491
-   mac        rx5_tuser       setup       -0.540       -0.540      -0.268      -0.268     -0.106       -0.106
-   mac        rx5_tuser       hold        1.190        1.190       0.778       0.778      0.537        0.537
-   mac        rx0_tready      output max  3.898        3.900       2.370       2.372      1.505        1.505
-   mac        rx0_tready      output min  3.376        3.376       2.035       2.035      1.309        1.308
-   mac        rx7_tready      output max  4.117        4.121       2.530       2.532      1.631        1.632
-   mac        rx7_tready      output min  3.643        3.643       2.226       2.226      1.444        1.444
-   stream     pay_tready      setup       0.464        0.464       0.362       0.361      0.303        0.303
-   stream     pay_tready      hold        1.220        1.220       0.786       0.786      0.543        0.543
-   stream     desc_tready     setup       0.251        0.251       0.206       0.206      0.188        0.188
-   stream     desc_tready     hold        1.267        1.267       0.819       0.819      0.567        0.567
-   stream     pay_tdata[0]    output max  3.358        3.360       2.058       2.058      1.318        1.318
-   stream     pay_tdata[0]    output min  2.947        2.946       1.797       1.797      1.162        1.161
-   stream     pay_tvalid      output max  2.993        2.995       1.844       1.844      1.194        1.195
-   stream     pay_tvalid      output min  2.628        2.628       1.612       1.612      1.054        1.054
-   stream     desc_tdata[63]  output max  2.642        2.644       1.642       1.642      1.072        1.072
-   stream     desc_tdata[63]  output min  2.358        2.358       1.464       1.464      0.958        0.958
-   stream     desc_tlast      output max  2.645        2.647       1.649       1.650      1.081        1.081
-   stream     desc_tlast      output min  2.371        2.371       1.478       1.478      0.970        0.970
-   axil       axil_awaddr[2]  setup       -0.811       -0.811      -0.426      -0.426     -0.234       -0.234
-   axil       axil_awaddr[2]  hold        1.492        1.492       0.966       0.966      0.676        0.676
-   axil       axil_wdata[31]  setup       0.142        0.142       0.102       0.102      0.086        0.086
-   axil       axil_wdata[31]  hold        0.752        0.752       0.556       0.556      0.431        0.431
-   axil       axil_arvalid    setup       0.421        0.421       0.309       0.309      0.240        0.240
-   axil       axil_arvalid    hold        1.295        1.295       0.838       0.838      0.592        0.592
-   axil       axil_rdata[0]   output max  2.856        2.856       1.774       1.774      1.171        1.171
-   axil       axil_rdata[0]   output min  2.559        2.558       1.588       1.587      1.050        1.050
-   axil       axil_bvalid     output max  3.075        3.076       1.909       1.909      1.262        1.262
-   axil       axil_bvalid     output min  2.671        2.671       1.658       1.658      1.104        1.104
-   axil       axil_arready    output max  3.534        3.534       2.177       2.177      1.434        1.434
-   axil       axil_arready    output min  2.754        2.754       1.706       1.705      1.132        1.132
+   mac        rx0_tdata[0]    setup       -0.842       -0.842      -0.447      -0.447     -0.230       -0.230
+   mac        rx0_tdata[0]    hold        1.442        1.442       0.936       0.936      0.641        0.641
+   mac        rx3_tvalid      setup       0.113        0.113       0.103       0.103      0.119        0.119
+   mac        rx3_tvalid      hold        1.169        1.169       0.790       0.790      0.562        0.562
+   mac        rx7_tlast       setup       0.044        0.044       0.079       0.079      0.112        0.112
+   mac        rx7_tlast       hold        0.774        0.774       0.528       0.528      0.375        0.375
+   mac        rx5_tuser       setup       -0.218       -0.218      -0.091      -0.091     -0.025       -0.025
+   mac        rx5_tuser       hold        0.999        0.999       0.687       0.687      0.503        0.503
+   mac        rx0_tready      output max  3.776        3.777       2.298       2.299      1.461        1.463
+   mac        rx0_tready      output min  3.293        3.293       1.989       1.989      1.278        1.278
+   mac        rx7_tready      output max  4.778        4.782       2.906       2.908      1.858        1.859
+   mac        rx7_tready      output min  4.133        4.130       2.512       2.509      1.621        1.619
+   stream     pay_tready      setup       0.500        0.500       0.378       0.378      0.326        0.326
+   stream     pay_tready      hold        1.019        1.019       0.663       0.663      0.474        0.474
+   stream     desc_tready     setup       0.499        0.499       0.366       0.366      0.272        0.272
+   stream     desc_tready     hold        1.146        1.146       0.752       0.752      0.533        0.533
+   stream     pay_tdata[0]    output max  2.831        2.832       1.749       1.751      1.139        1.139
+   stream     pay_tdata[0]    output min  2.513        2.513       1.549       1.549      1.014        1.014
+   stream     pay_tvalid      output max  2.995        2.996       1.842       1.844      1.196        1.197
+   stream     pay_tvalid      output min  2.634        2.633       1.613       1.612      1.056        1.056
+   stream     desc_tdata[63]  output max  2.758        2.760       1.718       1.720      1.130        1.130
+   stream     desc_tdata[63]  output min  2.468        2.468       1.536       1.536      1.012        1.012
+   stream     desc_tlast      output max  2.709        2.711       1.685       1.686      1.106        1.106
+   stream     desc_tlast      output min  2.417        2.417       1.501       1.501      0.988        0.988
+   axil       axil_awaddr[2]  setup       -0.838       -0.838      -0.435      -0.435     -0.231       -0.231
+   axil       axil_awaddr[2]  hold        1.523        1.523       0.977       0.977      0.674        0.674
+   axil       axil_wdata[31]  setup       -0.584       -0.584      -0.306      -0.306     -0.142       -0.142
+   axil       axil_wdata[31]  hold        1.291        1.291       0.844       0.844      0.595        0.595
+   axil       axil_arvalid    setup       0.085        0.087       0.125       0.127      0.130        0.132
+   axil       axil_arvalid    hold        1.496        1.496       0.962       0.962      0.670        0.670
+   axil       axil_rdata[0]   output max  4.117        4.117       2.534       2.534      1.644        1.644
+   axil       axil_rdata[0]   output min  3.566        3.566       2.181       2.181      1.437        1.437
+   axil       axil_bvalid     output max  2.926        2.926       1.823       1.823      1.215        1.215
+   axil       axil_bvalid     output min  2.572        2.572       1.604       1.604      1.074        1.074
+   axil       axil_arready    output max  3.306        3.306       2.056       2.056      1.363        1.363
+   axil       axil_arready    output min  2.672        2.672       1.659       1.659      1.107        1.107
    =========  ==============  ==========  ===========  ==========  ==========  =========  ===========  ==========
 
 PASS largest difference 0.004 ns, tolerance 0.010 ns
