@@ -314,7 +314,7 @@ released.
 ---------------
 
 Every flip-flop is a scan flip-flop on one of 16 chains, from scan_in[i] to
-scan_out[i]. Table 8 gives the chain lengths of release run 9. The chains are
+scan_out[i]. Table 8 gives the chain lengths of release run 10. The chains are
 stitched by placement, so their order changes with each layout, and the
 chip's test patterns must be generated from the final netlist.
 
@@ -323,13 +323,13 @@ chip's test patterns must be generated from the final netlist.
    ========= ======== ======== ================================================
    Chains    Clock    Length   Contents
    ========= ======== ======== ================================================
-   0 to 13   clk      961      clk flip-flops
-   14        clk      948      clk flip-flops
+   0 to 13   clk      970      clk flip-flops
+   14        clk      958      clk flip-flops
    15        clk_axil 119      the AXI4-Lite slave's flip-flops
    ========= ======== ======== ================================================
 
-Both clock pins are driven at 25 MHz in shift, so a full shift takes 961
-cycles, or 38.4 us. The 86 spare flip-flops join no chain. No shift path crosses between the two clocks. scan_out is
+Both clock pins are driven at 25 MHz in shift, so a full shift takes 970
+cycles, or 38.8 us. The 86 spare flip-flops join no chain. No shift path crosses between the two clocks. scan_out is
 0 in functional mode and shows the chain ends whenever test_mode is high.
 
 8.2 Memory BIST
