@@ -346,14 +346,14 @@ the test, mbist_en is lowered and rst_n pulsed for at least 64 ns.
 
 ``make bist-netlist``, which ``make signoff`` runs, simulates the final
 routed netlist with the kit's cell and SRAM models. Table 8a gives its result
-on release run 9: without a fault the test ends after 10,254 cycles from
+on release run 10: without a fault the test ends after 10,254 cycles from
 mbist_en and 10,259 from the release of rst_n with mbist_fail low, and with
 one stuck-at cell in a FIFO macro (port 2, word 300, bit 5 stuck at 1) or in
 a table macro (u_ctx_ram_hi, word 200, bit 40 stuck at 0) it ends with
 mbist_fail high. The simulation has zero delay, so it shows function, not
 timing.
 
-.. table:: Table 8a. Memory BIST on the final netlist, release run 9
+.. table:: Table 8a. Memory BIST on the final netlist, release run 10
 
    ========== ============= ========= ============== ========= =======
    Fault      From mbist_en done/fail From rst_n     done/fail Result
