@@ -408,23 +408,23 @@ apart at their centres, so each can be up to 25 um wide.
 --------------------------
 
 Table 10 gives the block's power at the peak workload of the requirements,
-from sign-off's power analysis of release run 9 at the typical corner,
+from sign-off's power analysis of release run 10 at the typical corner,
 grouped from its per-instance report. The clock network holds the tree's
 buffers and delay cells and the clock gates.
 
-.. table:: Table 10. Power at peak workload, typical corner, release run 9
+.. table:: Table 10. Power at peak workload, typical corner, release run 10
 
    ===================== ==========
    Part                  Power (mW)
    ===================== ==========
-   clock network         10.61
-   sequential cells      7.38
-   combinational cells   2.65
+   clock network         10.44
+   sequential cells      7.43
+   combinational cells   2.66
    macros                1.30
-   total                 21.93
+   total                 21.83
    ===================== ==========
 
-Of the total, 14.69 mW is internal, 7.22 mW switching and 0.02 mW leakage,
+Of the total, 14.59 mW is internal, 7.22 mW switching and 0.02 mW leakage,
 against 45.07 mW in release 1.0. Nearly every register is clock-gated on its
 event, so the power follows the traffic. The memory BIST accesses all 16
 macros in every cycle, so the macros then draw an estimated 95 mW, about
