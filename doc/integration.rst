@@ -146,7 +146,7 @@ models' clock tree arcs give at zero input transition.
 The port budgets count from the mean arrival of each clock, so the MAC and
 DMA blocks balance their trees to the mean arrival of clk, and the chip's
 AXI4-Lite master should be balanced to the mean arrival of clk_axil. The latest
-sink at the slow corner reads 2.407 ns here against 2.358 ns in the project's
+sink at the slow corner reads 2.491 ns here against 2.447 ns in the project's
 clock check of the same layout on sign-off's extraction, whose capacitance on
 long wires is up to 6% lower. Both are below the limit of 3.0 ns.
 
