@@ -439,21 +439,21 @@ not measured.
 The block's static drop is measured from its ten TopMetal1 taps, each held at
 the ideal supply. Its limit is 2% of the supply per rail at 1.25 times the
 peak power, or 1.6% at the peak workload. Table 11 gives the figures of
-release run 9, with each via array's cuts shared among the solver's
+release run 10, with each via array's cuts shared among the solver's
 connections in it. ``make signoff`` writes ``ir_drop.txt`` (drop of each
 rail by tap region), ``ir_map.png`` and ``supply_em.txt`` (the worst supply
 wires and vias of each layer at 1.25 times the peak current) under
 ``build/gva/reports``.
 
-.. table:: Table 11. Static IR drop and supply EM at the peak workload, release run 9
+.. table:: Table 11. Static IR drop and supply EM at the peak workload, release run 10
 
    ============================= ========== ===============
    Figure                        Value      Rail
    ============================= ========== ===============
-   static drop                   0.0757%    VDD
-   static drop                   0.0729%    VSS
-   worst EM ratio, wires         0.575      VDD (Metal1)
-   worst EM ratio, vias          0.043      VSS (TopVia1)
+   static drop                   0.0944%    VDD
+   static drop                   0.0805%    VSS
+   worst EM ratio, wires         0.323      VDD (Metal1)
+   worst EM ratio, vias          0.041      VSS (TopVia1)
    ============================= ========== ===============
 
 The drop inside the block is in series with the chip's own drop from its
