@@ -141,7 +141,12 @@ mutant-open-proof-16: $(MUTANT_OUT)/16/rtl/patched
 # with the fault on each port in turn.
 FREE_SEEDS ?= $(shell seq 1 16)
 
-.PHONY: mutant-test-97
+.PHONY: mutant-test-97 bench-free-seeds
 
 mutant-test-97: $(MUTANT_OUT)/97/rtl/patched
 	bash scripts/mutant_seeds.sh $(MUTANT_OUT)/97 "$(FREE_SEEDS)"
+
+# The same seeds on the RTL
+bench-free-seeds:
+	BENCH_OUT=$(CI_OUT)/bench-free-seeds BENCH_RUNS="$(subst ; +,;+,$(foreach seed,$(FREE_SEEDS),+test=free_segments +seed=$(seed);))" \
+	    bash scripts/run_bench.sh
