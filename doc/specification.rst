@@ -639,7 +639,7 @@ path, which the constraints must time as a port-to-port path.
 9.4 Core reset distribution
 ---------------------------
 
-The clocked copy of ``rst_n`` reaches 9,542 reset pins (9,578 loads with the
+The clocked copy of ``rst_n`` reaches 9,678 reset pins (9,713 loads with the
 logic inputs that read it, the reset terms of the clock gates' enables among
 them) in one clock cycle, so it is distributed by a
 tree that placement builds by region, like a clock tree, before any repair.
@@ -651,19 +651,18 @@ of sg13g2_buf_4, sg13g2_buf_8 and sg13g2_buf_16 whose estimated load (pins and
 a star of wire from its place) stays below 0.2, 0.4 or 0.8 pF, which gives
 edges of about 0.3 ns at the slow corner. A root buffer beside the test
 multiplexer that selects the pin in scan test drives the top level. Table 7a
-gives the levels of release run 9 (release runs 7 and 8 alike; release run
-6, with the earlier floorplan, had 1,250, 167, 23 and 3).
+gives the levels of release run 10.
 
 .. table:: Table 7a. Levels of the core reset tree
 
    ===== ======== ============= ============================================
    Level Buffers  Group reach   Loads of a buffer
    ===== ======== ============= ============================================
-   1     1,261    150 um        reset pins and reset-reading logic inputs
-   2     179      400 um        level 1 buffers
-   3     26       1,200 um      level 2 buffers
-   4     4        the die       level 3 buffers
-   root  1        beside the    the 4 level 4 buffers
+   1     1,268    150 um        reset pins and reset-reading logic inputs
+   2     168      400 um        level 1 buffers
+   3     21       1,200 um      level 2 buffers
+   4     3        the die       level 3 buffers
+   root  1        beside the    the 3 level 4 buffers
                   multiplexer
    ===== ======== ============= ============================================
 
@@ -671,10 +670,10 @@ Every reset pin is reached through exactly five buffers. The buffers and
 their nets are kept from repair, which would otherwise chain small buffers by
 timing alone, and the nets above level 2, which run for hundreds of microns,
 are routed at twice the width and spacing. The recovery and removal checks of
-the sign-off timing cover the tree at both corners. On release run 9, timed
+the sign-off timing cover the tree at both corners. On release run 10, timed
 on sign-off's extraction from u_core_reset.clocked_n, the worst recovery
-slack is +4.37 ns at the slow corner and +6.05 ns at the fast one, and the
-worst removal slack +1.47 ns and +0.64 ns, against +0.620 ns of recovery
+slack is +4.79 ns at the slow corner and +6.32 ns at the fast one, and the
+worst removal slack +1.42 ns and +0.59 ns, against +0.620 ns of recovery
 through 33 buffers in series at the tree stage of release 1.0.
 
 10 Modes
@@ -944,27 +943,28 @@ is mended in the next round. The ECO runs at most three rounds and trims
 only in the first two, so that every trim is timed on its own wires and its
 cost repaired in a later round. The hand-off views and
 the integration figures are taken from the ECO's final database. Table 12a gives the tree of
-release run 9, in which the trim resized 22 buffers and added 63 cells, all
+release run 10, in which the trim resized 9 buffers and added 5 cells, all
 in the ECO's first round.
 
-.. table:: Table 12a. Clock tree after the skew trim, release run 9, sign-off extraction
+.. table:: Table 12a. Clock tree after the skew trim, release run 10, sign-off extraction
 
    ================================== ============ ============ ============
    Figure                             Slow         Typical      Fast
    ================================== ============ ============ ============
-   skew, all sinks of both clocks     0.382 ns     0.244 ns     0.161 ns
-   worst FIFO read group              0.170 ns     0.106 ns     0.067 ns
-   latest sink                        2.358 ns     1.478 ns     0.971 ns
-   mean arrival, clk                  2.162 ns     1.352 ns     0.889 ns
-   mean arrival, clk_axil             2.152 ns     1.346 ns     0.901 ns
+   skew, all sinks of both clocks     0.434 ns     0.270 ns     0.173 ns
+   worst FIFO read group              0.177 ns     0.110 ns     0.068 ns
+   latest sink                        2.447 ns     1.521 ns     0.991 ns
+   mean arrival, clk                  2.229 ns     1.392 ns     0.915 ns
+   mean arrival, clk_axil             2.095 ns     1.318 ns     0.890 ns
    ================================== ============ ============ ============
 
 Release run 7, without the trim, had 0.485, 0.293 and 0.189 ns of skew, and
 release run 8, whose trim lifted early groups as far as the latest sink
-allowed, 0.401, 0.256 and 0.175 ns. Hold repair after the trim put in 242
-hold buffers in release run 9. On the same routed layout the earlier rule
-took 309, and the worst hold slack at sign-off is +0.080 ns over all modes
-and corners, against +0.050 ns in release runs 7 and 8.
+allowed, 0.401, 0.256 and 0.175 ns, and release run 9 0.382, 0.244 and 0.161
+ns. Hold repair after the trim put in 245 hold buffers in release run 10,
+and the worst hold slack at sign-off is +0.054 ns over all modes and
+corners. The clk_axil mean arrives 0.134 ns ahead of the clk mean at the
+slow corner, beyond the pad cells' aim of 0.05 ns.
 
 The trunks of both clocks are routed at twice the minimum width and spacing by
 a non-default rule. For clk these are the pin net, junction, spine and ribs,
