@@ -82,6 +82,11 @@ has run.
    35   4c2d29d  sign-off     0.471    0.000    0.080    n/a      0     1.508      release run 9, SIGNOFF PASS
    36   2094948+ ECO          0.471    0.000    0.093    n/a      n/a   n/a        trees for the AXI4-Lite and BIST
                                                                                    resets; not kept
+   37   593d7fb+ route        0.400    0.000    0.100    0        0     n/a        packer frees, clk_axil trunk rule;
+                                                                                   final DEF equal to run 38's
+   37   593d7fb+ sign-off     0.438    0.000    0.054    n/a      n/a   1.520      timing and electrical only
+   38   7f10e05  route        0.400    0.000    0.100    0        0     n/a        release run 10, clean clone
+   38   7f10e05  sign-off     0.438    0.000    0.054    n/a      0     1.520      release run 10, SIGNOFF PASS
    ==== ======== ============ ======== ======== ======== ======== ===== ========== =================================
 
 A commit marked + had local changes to the flow files. Slack, hold and
@@ -108,6 +113,7 @@ The run records are:
 - *Release 1.1: skew trim and the last tracks of overflow*, for runs 29 to
   32
 - *Release 1.1: zero overflow at detailed routing*, for runs 33 to 36
+- *Release 1.2: segment frees and the clk_axil trunk*, for runs 37 and 38
 
 From run 8 on, overflow is the count that the route stage's gate reads after
 repair (from run 35 on, after the relief step, from the last route's own
